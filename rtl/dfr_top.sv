@@ -259,6 +259,7 @@ module dfr_top #(
   logic [CONTEXTS*128-1:0] accumulated_data;
   logic [CONTEXTS*2-1:0]   words_waiting;
   logic [CONTEXTS-1:0]     word_completed;
+  logic [CONTEXTS-1:0]     word_completing;
   logic [CONTEXTS-1:0]     word_overflow;
   logic [CONTEXTS-1:0]     word_taken;
   logic [CONTEXTS-1:0]     context_clear;
@@ -389,18 +390,19 @@ module dfr_top #(
     );
 
     tributary_accumulator u_tributary_accumulator (
-      .clk            (clk),
-      .reset          (reset),
-      .scan_en        (scan_en),
-      .packed_data    (packed_data[128 * c +: 128]),
-      .packed_count   (packed_count[5 * c +: 5]),
-      .append_valid   (append_valid),
-      .clear          (context_clear[c]),
-      .word_taken     (word_taken[c]),
-      .word_data      (accumulated_data[128 * c +: 128]),
-      .words_waiting  (words_waiting[2 * c +: 2]),
-      .word_completed (word_completed[c]),
-      .word_overflow  (word_overflow[c])
+      .clk             (clk),
+      .reset           (reset),
+      .scan_en         (scan_en),
+      .packed_data     (packed_data[128 * c +: 128]),
+      .packed_count    (packed_count[5 * c +: 5]),
+      .append_valid    (append_valid),
+      .clear           (context_clear[c]),
+      .word_taken      (word_taken[c]),
+      .word_data       (accumulated_data[128 * c +: 128]),
+      .words_waiting   (words_waiting[2 * c +: 2]),
+      .word_completed  (word_completed[c]),
+      .word_completing (word_completing[c]),
+      .word_overflow   (word_overflow[c])
     );
   end
 
@@ -416,6 +418,7 @@ module dfr_top #(
     .accumulated_data   (accumulated_data),
     .words_waiting      (words_waiting),
     .word_completed     (word_completed),
+    .word_completing    (word_completing),
     .word_overflow      (word_overflow),
     .read_release       (read_release),
     .word_taken         (word_taken),

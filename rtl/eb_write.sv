@@ -10,6 +10,7 @@ module eb_write #(
   input  logic [CONTEXTS*128-1:0] accumulated_data,
   input  logic [CONTEXTS*2-1:0]   words_waiting,
   input  logic [CONTEXTS-1:0]     word_completed,
+  input  logic [CONTEXTS-1:0]     word_completing,
   input  logic [CONTEXTS-1:0]     word_overflow,
   input  logic [CONTEXTS-1:0]     read_release,
   output logic [CONTEXTS-1:0]     word_taken,
@@ -79,6 +80,14 @@ module eb_write #(
     ones_in = (5'(quarter[0]) + 5'(quarter[1])) + (5'(quarter[2]) + 5'(quarter[3]));
   endfunction
 
+  // A search answers within CONTEXTS + 2 cycles of its request, and a
+  // context writes at most one word a cycle through granules of at least
+  // four words, so knowing this many slots ahead keeps a context that
+  // writes in every cycle from waiting for a search
+  // (Gedrite-DFR specification, Elastic-buffer write).
+  localparam int LOOKAHEAD = (CONTEXTS + 6) / 4;
+  localparam int KNOWN_BITS = $clog2(LOOKAHEAD + 1);
+
   // write position and ring state per context
   logic [8:0] fill         [CONTEXTS];
   logic [8:0] capacity     [CONTEXTS];
@@ -88,6 +97,8 @@ module eb_write #(
   logic [6:0] slot         [CONTEXTS];
   logic [CONTEXTS-1:0] position_valid;
   logic [CONTEXTS-1:0] next_valid;
+  logic [6:0] last_known   [CONTEXTS];
+  logic [CONTEXTS-1:0] queue_full;
   logic [CONTEXTS-1:0] init_needed;
   logic [CONTEXTS-1:0] highest_ok;
 
@@ -101,14 +112,16 @@ module eb_write #(
     end
   end
 
-  // Shared slot walker for a context's first, next and last slot and its
-  // ring capacity, in a pipeline: the pick, the members of the context in
-  // the active table, the search and position update, and the capacity one
-  // cycle after. A context has one walk at most in flight, and a flush
-  // cancels it at any stage. At the pick the flush is applied after the
-  // arbiter, to keep it off the arbiter's chain. The table can change under
-  // a walk only at an activation, which flushes every context whose members
-  // change.
+  // Shared slot walker for a context's first and last slot, the LOOKAHEAD
+  // slots that follow its present one, and its ring capacity, in a pipeline:
+  // the pick, the members of the context in the active table, the search and
+  // position update, and the capacity one cycle after. A walk starts from
+  // the last slot that the context knows, and its answer goes to the end of
+  // the context's queue of known slots. A context has one walk at most in
+  // flight, and a flush cancels it at any stage. At the pick the flush is
+  // applied after the arbiter, to keep it off the arbiter's chain. The table
+  // can change under a walk only at an activation, which flushes every
+  // context whose members change.
   logic [CONTEXTS-1:0] walk_request;
   logic [CONTEXTS-1:0] walk_pick;
   logic [4:0]          walk_pointer;
@@ -125,7 +138,7 @@ module eb_write #(
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      walk_request[c] = (init_needed[c] || (position_valid[c] && !next_valid[c]))
+      walk_request[c] = (init_needed[c] || (position_valid[c] && !queue_full[c]))
                      && !walk_grant[c]
                      && !search_grant[c];
     end
@@ -150,7 +163,7 @@ module eb_write #(
         walk_from <= '0;
         for (int c = 0; c < CONTEXTS; c++) begin
           if (walk_pick[c]) begin
-            walk_from <= slot[c];
+            walk_from <= last_known[c];
           end
         end
       end
@@ -281,8 +294,10 @@ module eb_write #(
   end
 
   // Only a context's oldest word competes for its bank, so its words are
-  // written and committed in ring order. A context with two words waiting
-  // goes first.
+  // written and committed in ring order. A bank serves first the contexts
+  // that would hold two waiting words and complete a third at this edge,
+  // then those that would hold two, counting a word that completes at this
+  // edge, then the rest, by round robin within each class.
   logic [CONTEXTS-1:0] eligible;
   logic [CONTEXTS-1:0] bank_grant [3];
   logic [4:0]          bank_pointer [3];
@@ -296,16 +311,22 @@ module eb_write #(
     end
     for (int b = 0; b < 3; b++) begin
       logic [CONTEXTS-1:0] request;
+      logic [CONTEXTS-1:0] critical;
       logic [CONTEXTS-1:0] urgent;
+      logic [CONTEXTS-1:0] chosen_class;
       for (int c = 0; c < CONTEXTS; c++) begin
         request[c] = eligible[c] && address[c][8:7] == 2'(b);
-        urgent[c] = request[c] && words_waiting[2 * c + 1];
+        critical[c] = request[c] && words_waiting[2 * c + 1] && word_completing[c];
+        urgent[c] = request[c] && (words_waiting[2 * c + 1] || word_completing[c]);
       end
-      if (|urgent) begin
-        bank_grant[b] = round_robin(urgent, bank_pointer[b]);
+      if (|critical) begin
+        chosen_class = critical;
+      end else if (|urgent) begin
+        chosen_class = urgent;
       end else begin
-        bank_grant[b] = round_robin(request, bank_pointer[b]);
+        chosen_class = request;
       end
+      bank_grant[b] = round_robin(chosen_class, bank_pointer[b]);
       grant_context[b] = number_of(bank_grant[b]);
     end
     word_taken = (bank_grant[0] | bank_grant[1] | bank_grant[2]) & ~context_clear;
@@ -373,10 +394,13 @@ module eb_write #(
     logic [8:0] kept_address;
     logic [2:0] kept_words_left;
     logic [6:0] kept_slot;
-    logic [6:0] kept_next_slot;
-    logic [8:0] kept_next_address;
+    logic [6:0] queue_slot    [LOOKAHEAD];
+    logic [8:0] queue_address [LOOKAHEAD];
+    logic [KNOWN_BITS-1:0] known;
     logic [8:0] kept_capacity;
     logic [6:0] kept_highest;
+    logic       moving;
+    logic [KNOWN_BITS-1:0] tail;
 
     clock_gate u_position_gate (
       .clk         (clk),
@@ -385,6 +409,11 @@ module eb_write #(
       .gated_clk   (position_clk)
     );
 
+    // the last word of a granule moves the position to the first known
+    // slot, and the queue moves up by one; a search answer goes to its end
+    assign moving = word_taken[c] && kept_words_left == 3'd0;
+    assign tail = known - KNOWN_BITS'(moving);
+
     always_ff @(posedge position_clk) begin
       if (search_apply[c] && search_init) begin
         kept_address <= chosen_base;
@@ -392,15 +421,20 @@ module eb_write #(
         kept_slot <= chosen_index;
         kept_highest <= last_index;
       end else begin
-        if (search_apply[c]) begin
-          kept_next_slot <= chosen_index;
-          kept_next_address <= chosen_base;
+        for (int i = 0; i < LOOKAHEAD; i++) begin
+          if (search_apply[c] && tail == KNOWN_BITS'(i)) begin
+            queue_slot[i] <= chosen_index;
+            queue_address[i] <= chosen_base;
+          end else if (moving && i < LOOKAHEAD - 1) begin
+            queue_slot[i] <= queue_slot[i + 1];
+            queue_address[i] <= queue_address[i + 1];
+          end
         end
         if (word_taken[c]) begin
           if (kept_words_left == 3'd0) begin
-            kept_address <= kept_next_address;
-            kept_words_left <= granule_last(kept_next_slot);
-            kept_slot <= kept_next_slot;
+            kept_address <= queue_address[0];
+            kept_words_left <= granule_last(queue_slot[0]);
+            kept_slot <= queue_slot[0];
           end else begin
             kept_address <= kept_address + 9'd1;
             kept_words_left <= kept_words_left - 3'd1;
@@ -408,6 +442,22 @@ module eb_write #(
         end
       end
     end
+
+    logic [6:0] queue_last;
+
+    always_comb begin
+      queue_last = kept_slot;
+      for (int i = 0; i < LOOKAHEAD; i++) begin
+        if (known == KNOWN_BITS'(i + 1)) begin
+          queue_last = queue_slot[i];
+        end
+      end
+    end
+
+    assign last_known[c] = queue_last;
+
+    assign next_valid[c] = known != '0;
+    assign queue_full[c] = known == KNOWN_BITS'(LOOKAHEAD);
 
     clock_gate u_ring_gate (
       .clk         (clk),
@@ -431,13 +481,13 @@ module eb_write #(
     always_ff @(posedge clk) begin
       if (reset) begin
         position_valid[c] <= 1'b0;
-        next_valid[c] <= 1'b0;
+        known <= '0;
         init_needed[c] <= 1'b1;
         highest_ok[c] <= 1'b0;
         fill[c] <= '0;
       end else if (context_clear[c]) begin
         position_valid[c] <= 1'b0;
-        next_valid[c] <= 1'b0;
+        known <= '0;
         init_needed[c] <= 1'b1;
         highest_ok[c] <= 1'b0;
         fill[c] <= '0;
@@ -446,11 +496,9 @@ module eb_write #(
           position_valid[c] <= member_any;
           highest_ok[c] <= member_any;
           init_needed[c] <= 1'b0;
-          next_valid[c] <= 1'b0;
-        end else if (search_apply[c]) begin
-          next_valid[c] <= 1'b1;
-        end else if (word_taken[c] && words_left[c] == 3'd0) begin
-          next_valid[c] <= 1'b0;
+          known <= '0;
+        end else begin
+          known <= tail + KNOWN_BITS'(search_apply[c]);
         end
         fill[c] <= fill[c] + 9'(word_completed[c]) - 9'(read_release[c] && fill[c] != '0);
       end

@@ -10,6 +10,7 @@ module tributary_accumulator (
   output logic [127:0] word_data,
   output logic [1:0]   words_waiting,
   output logic         word_completed,
+  output logic         word_completing,
   output logic         word_overflow
 );
 
@@ -86,6 +87,10 @@ module tributary_accumulator (
       assign store[s][i] = byte_kept;
     end
   end
+
+  // a word completes at the next edge: the write arbitration serves first
+  // the contexts that would otherwise reach two waiting words, or a third
+  assign word_completing = completes;
 
   // ring pointers
   logic overflow_now;

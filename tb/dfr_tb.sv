@@ -1718,6 +1718,9 @@ module dfr_tb;
     apb_error_allowed = 0;
     note($sformatf("%0d accesses ended with pslverr, %0d with their result, apb_pready at most %0d pclk cycles after rst_n rose",
                    pulse_errors, pulse_values, pulse_latest));
+
+    note("reset, then the eb_overflow table");
+    test_eb_overflow();
   endtask
 
   task automatic test_apb_reset();
@@ -1788,16 +1791,44 @@ module dfr_tb;
     summary();
   endtask
 
-  // This run is not in the design's list. It shows a ring that overflows with
-  // egress_ready held high: context 0 completes a word in most cycles, and
-  // when its next-slot search waits one cycle behind another context's,
-  // while its bank was just given to the one-slot context 2, it meets its
-  // third word with two still waiting. The specification rules this out.
+  // A run that goes on to a second table builds the models again from the
+  // seed and clears the bookkeeping of its first traffic, so the second table
+  // sees the same stimulus as it does in a run of its own.
+  function automatic void fresh_models();
+    otu = new(seed);
+    foreach (checkers[c]) checkers[c] = new(c);
+    foreach (shadow_slot[s]) shadow_slot[s] = 0;
+    foreach (shadow_type[c]) shadow_type[c] = 0;
+    foreach (slot_unknown[s]) slot_unknown[s] = 0;
+    foreach (type_unknown[c]) type_unknown[c] = 0;
+    activations = 0;
+    full_frames = 0;
+    rx_words_in_frame = -1;
+    last_full_frame = -1;
+    first_rx_frame = 0;
+    active_frame = 0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      expect_jc[c] = 0;
+      expect_hec[c] = 0;
+      expect_drop[c] = 0;
+      feed_index[c] = 0;
+      appended_end[c].delete();
+      appended_at[c].delete();
+    end
+    latency_worst = 0;
+  endfunction
+
+  // A slot table on which the earlier bank arbitration overflowed a ring with
+  // egress_ready held high. Context 0 completes a word in most cycles. Its
+  // bank went to the one-slot context 2 while context 0 had a word waiting,
+  // its next-slot search then waited one cycle behind another context's, and
+  // it completed a third word with two still waiting.
   task automatic test_eb_overflow();
     int lists[CONTEXTS][$];
     int frame;
-    watchdog_limit = 80_000;
+    watchdog_limit = cycle + 80_000;
     pclk_ns = PCLK_FAST_NS;
+    fresh_models();
     common_start_direct(0);
     lists[1] = '{33, 37, 38, 41, 55, 56, 57, 66};
     lists[2] = '{52};
@@ -1807,7 +1838,69 @@ module dfr_tb;
     void'(add_context(2, 1, 14243, lists[2], "CBR on one slot"));
     bring_up(frame);
     wait_locked(next_boundary(frame) + 4);
-    wait_frame(current_frame() + 40);
+    wait_frame(current_frame() + 10);
+    stop_and_drain();
+    final_checks();
+    summary();
+  endtask
+
+  function automatic string slot_text(int slot_list[$]);
+    string text = "";
+    foreach (slot_list[i]) text = {text, $sformatf(" %0d", slot_list[i])};
+    return text;
+  endfunction
+
+  // A slot table drawn from the seed, with one context on 60 to 77 slots,
+  // which completes a word in most cycles, and one to seven small contexts on
+  // the rest. egress_ready stays high. The small contexts are CBR, because a
+  // context of a few slots would not lock on an ODU frame within the run.
+  task automatic test_eb_tables();
+    rng draw = new(seed * 89 + 17);
+    int lists[CONTEXTS][$];
+    int order[CONTEXTS];
+    int slots[$];
+    int large_slots, small_contexts, frame;
+    watchdog_limit = 120_000;
+    pclk_ns = PCLK_FAST_NS;
+    common_start_direct(0);
+
+    // slots and context numbers in random order
+    for (int s = 1; s <= 80; s++) slots.push_back(s);
+    for (int i = 79; i > 0; i--) begin
+      int j = draw.below(i + 1);
+      int kept = slots[i];
+      slots[i] = slots[j];
+      slots[j] = kept;
+    end
+    foreach (order[c]) order[c] = c;
+    for (int i = CONTEXTS - 1; i > 0; i--) begin
+      int j = draw.below(i + 1);
+      int kept = order[i];
+      order[i] = order[j];
+      order[j] = kept;
+    end
+
+    // the large context first, then one slot for each small one, then the rest at random
+    large_slots = draw.range(60, 77);
+    small_contexts = draw.range(1, 80 - large_slots < CONTEXTS - 1 ? 80 - large_slots : CONTEXTS - 1);
+    for (int i = 0; i < large_slots; i++) lists[order[0]].push_back(slots.pop_front());
+    for (int k = 1; k <= small_contexts; k++) lists[order[k]].push_back(slots.pop_front());
+    while (slots.size() > 0) lists[order[1 + draw.below(small_contexts)]].push_back(slots.pop_front());
+
+    for (int k = 0; k <= small_contexts; k++) begin
+      int c = order[k];
+      bit cbr = k > 0 || draw.below(4) != 0;
+      int cm = draw.range(14000, 15200);
+      string name = $sformatf("CBR on %0d slots", lists[c].size());
+      if (!cbr) name = $sformatf("ODUflex GFP on %0d slots", lists[c].size());
+      lists[c].sort();
+      void'(add_context(c, cbr, cm, lists[c], name));
+      note($sformatf("table: context %0d %s, Cm %0d, slots%s", c, name, cm, slot_text(lists[c])));
+    end
+    bring_up(frame);
+    wait_locked(next_boundary(frame) + 8);
+    for (int k = 0; k <= small_contexts; k++) check_context_status(order[k], 1);
+    wait_frame(current_frame() + 30);
     stop_and_drain();
     final_checks();
     summary();
@@ -1844,6 +1937,7 @@ module dfr_tb;
       "apb_reset": test_apb_reset();
       "review": test_review();
       "eb_overflow": test_eb_overflow();
+      "eb_tables": test_eb_tables();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (debug_egress != 0) dump_packets();

@@ -216,9 +216,10 @@ flow run that covers it. Runs are the testbench's ``+test=`` names.
        flushed and counted as a drop, against the interface's promise that no
        ring overflows.
      - serious
-     - Open: the fix is an RTL change to the write arbitration (for example
-       priority for a context whose ring is full, or a third waiting entry),
-       which needs a new layout and sign-off. The RTL is frozen at 5cb8573 and
-       the release carries the defect.
-     - ``eb_overflow`` (fails on the frozen RTL; kept out of the design's
-       runs so that the others can judge the rest)
+     - The bank arbitration serves in three classes (a third word completing
+       with two waiting, then two waiting or a second completing, then the
+       rest), and each context knows (CONTEXTS + 6) / 4 slots ahead, so that a
+       search answers before the context needs it. No proof covers every
+       slot table.
+     - ``eb_overflow``, now among the design's runs; ``make eb-tables``
+       (random tables with one context on most slots)

@@ -240,11 +240,11 @@ number. ``egress_sop``, ``egress_eop`` and ``egress_error`` are low whenever
 ``egress_valid`` is low.
 
 The egress absorbs the full rate of the elastic buffer. With ``egress_ready``
-held high, a ring should not overflow for any slot table, but the RTL as frozen
-does not hold this for every table: a context that fills a word in nearly every
-cycle can complete a third word while two wait for their bank, and is then
-flushed and counted as a drop (Gedrite-DFR specification, Elastic-buffer write,
-and the review table, DR24). This is an open defect.
+held high, a ring is not expected to overflow: the write arbitration serves
+first a context that would otherwise complete a third word with two waiting
+(Gedrite-DFR specification, Elastic-buffer write). No proof covers every slot
+table, and an overflow, should one happen, flushes the context and counts a
+drop.
 
 APB
 ---

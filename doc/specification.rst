@@ -210,29 +210,45 @@ word asks for its bank, so each context's words are written, and committed, in
 ring order without a reorder stage. A word whose last byte is appended at edge 5
 is written to its macro, and committed, at edge 7 if its bank is free.
 
-Each bank grants one word per cycle. Contexts with two words waiting go first,
-by round robin among them, and otherwise the bank grants by round robin among
-all that ask. Both round robins move on past the context granted. The last
-word of a granule asks only once its context knows the slot that follows. One
-search, shared by all contexts, finds that slot for one context per cycle by
-round robin and answers three cycles after the pick, so a context waits at most
-CONTEXTS + 2 cycles for it.
+A context would overflow its ring if it completed a word while two others
+still waited. Each bank grants one word per cycle, and serves the contexts
+that ask for it in three classes, by round robin within a class:
 
-With K = CONTEXTS, the wait of a word for its bank follows from these rules.
+1. two words waiting and a third completing at this edge, which overflows
+   unless it is granted;
+2. two words waiting, or one waiting and a second completing at this edge;
+3. one word waiting.
 
-* Once its context has two words waiting, the word is granted within K - 1
-  cycles, because every grant moves the pointer closer to it.
-* While its context has one word waiting, the arbitration gives no bound.
-  Contexts with two words waiting in the same bank go first for as long as
-  they keep completing words there.
-* The frame gives the bound. In a window of T cycles up to T + 15K/16 words can
-  complete, while a bank takes one write per cycle, so a bank never holds more
-  than B = 15K/16 + 1 words (rounded down). Each row ends with 17 words that
-  hold no slot byte (16 FEC words and the overhead word of the next row), in
-  which no word completes. In those 17 cycles every search finishes within
-  K + 2 cycles and the bank writes one word per cycle, so it is empty after
-  max(B, K + 3) cycles. That is 11 cycles at K = 8, and it fits in the 17
-  words for K up to 14.
+The round robin moves on past the context granted, in every class. A context
+that fills a word in nearly every cycle is in the second class whenever it
+has a word waiting, so a context of a few slots no longer takes its bank from
+it while it has slack.
+
+The last word of a granule asks only once its context knows the slot that
+follows. One search, shared by all contexts, finds the slot after the last
+one that a context knows, for one context per cycle by round robin among
+those that know fewer than L = (K + 6) / 4 slots ahead (rounded down, 3 at
+K = 8). It answers three cycles after the pick, so every answer comes within
+K + 2 cycles of the request. A context writes at most one word a cycle
+through granules of at least four words. When it moves on to a new granule
+and asks for the slot L ahead, it needs that slot 4L - 1 cycles later at the
+soonest, which is not before the answer since K + 2 <= 4L - 1. A search
+that waits behind the context's own earlier search is not covered by this
+argument.
+
+With K = CONTEXTS, the wait of a word for its bank follows from the frame,
+not from the arbitration. A context in a higher class goes first for as long
+as it keeps completing words in the same bank, so a word of the third class
+has no bound from the rules alone.
+
+* In a window of T cycles up to T + 15K/16 words can complete, while a bank
+  takes one write per cycle, so a bank never holds more than B = 15K/16 + 1
+  words (rounded down).
+* Each row ends with 17 words that hold no slot byte (16 FEC words and the
+  overhead word of the next row), in which no word completes. In those 17
+  cycles every search finishes within K + 2 cycles and the bank writes one
+  word per cycle, so it is empty after max(B, K + 3) cycles. That is 11
+  cycles at K = 8, and it fits in the 17 words for K up to 14.
 
 A word that completes with the first payload word of a row can be passed over
 until the FEC words of that row begin, 237 cycles later, and is then written
@@ -249,22 +265,15 @@ bound the wait, because no other context's bytes take them, to
 80 x (B - 1 + 15 (K - 1) / 16) / n cycles for a context of n slots, which is
 about 1,100 cycles for one slot at K = 8.
 
-The longest wait is seen when one context fills a word in most cycles and
-contexts of one or a few slots complete into the same bank. With one context on
-slots 1 to 70 and five contexts on slots 71 to 80, as the runs ``core_reset``
-and ``apb_reset`` use, CBR words leave the egress at most 50 cycles after their
-last byte is appended. Random slot tables of up to eight contexts gave waits
-for the bank of up to 47 cycles.
-
-The ring does not hold every case. A context that fills a word in nearly every
-cycle goes to two waiting words whenever its bank is given to another context,
-and then needs its bank in every following cycle. If another context with two
-words waiting takes the bank, or its own search for the next slot waits behind
-another context's, it completes a third word with two still waiting. The RTL
-asserts that this never happens, and should it happen, the context is flushed
-and counted as a drop. Random slot tables showed it with ``egress_ready`` held
-high, for example with one context on 71 slots, one on 8 and one on slot 52
-(testbench run ``eb_overflow``, which is not among the design's runs).
+No proof shows that a ring never overflows for every slot table. An overflow
+needs two contexts of the first class in one bank and one cycle, or a context
+held back by a search. The RTL asserts that it never happens, and should it
+happen, the context is flushed and counted as a drop. Under the earlier
+arbitration (two classes, one slot known ahead) one context on 71 slots, one
+on 8 and one on slot 52 overflowed (testbench run ``eb_overflow``, repeated at
+the end of ``review``), as did 15 of 200 random tables with one context on 60
+to 77 slots (``make eb-tables``). All 200 tables pass with the arbitration
+above.
 
 Table activation
 ~~~~~~~~~~~~~~~~

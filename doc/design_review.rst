@@ -223,3 +223,13 @@ flow run that covers it. Runs are the testbench's ``+test=`` names.
        slot table.
      - ``eb_overflow``, now among the design's runs; ``make eb-tables``
        (random tables with one context on most slots)
+   * - DR25
+     - With the ten lanes of deskew bank 0 in one byte phase, the alignment
+       was dropped at 1,232 bits of skew (9.6 groups), against the 10 groups
+       (229 ns) that the interface promised. The derivation left out the
+       bank write port's wait of up to 9 cycles.
+     - minor
+     - The specification and interface state 9.5 groups (217 ns), above the
+       required 180 ns. The RTL is unchanged.
+     - a skew scan in a copy of the testbench; no design run checks the
+       figure

@@ -83,8 +83,8 @@ frame after five consecutive lane frames without it. Lane n's logical lane
 number is taken from the LLM byte when the lane goes in frame.
 
 The block aligns the 20 logical lanes once every lane is in frame with 20
-different lane numbers. It absorbs at least 229 ns of skew between logical lanes
-at the OTU4 rate (ten groups; the specification derives this), well above the
+different lane numbers. It absorbs at least 217 ns of skew between logical lanes
+at the OTU4 rate (9.5 groups; the specification derives this), above the
 required 180 ns. Skew beyond that, a lane leaving frame, or two lanes with one
 lane number, stop the aligned stream, count in ``DESKEW_ERROR_COUNT`` and start a
 new alignment.

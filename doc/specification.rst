@@ -81,8 +81,12 @@ The units below follow the data. Each is one module in one file.
   0 with that lag, so that it reads one group per cycle with no gap afterwards.
   A group is overwritten 12 groups after it was written. The reader takes 20
   cycles for one round of the lanes, which costs almost one group, so a group may
-  be read while its lane is at most 11 groups ahead. That leaves 10 groups of skew,
-  229 ns at the OTU4 rate, which passed in simulation at 70% and 80% lane valid.
+  be read while its lane is at most 11 groups ahead. A finished group can also
+  wait up to 9 cycles for its bank's write port, almost half a group, so 9.5
+  groups of skew (217 ns at the OTU4 rate) are absorbed in every lane phase.
+  In simulation, skews up to 10 groups passed at 70% and 80% lane valid, and
+  with the ten lanes of a bank in one byte phase the alignment was dropped
+  from 1,232 bits (9.6 groups).
   A lane more than 11 groups ahead is an overrun. The rare write that lands just
   before its read is caught at the data stage: the word and those behind it are
   suppressed, and the alignment is dropped and counted, as it is when a lane

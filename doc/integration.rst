@@ -85,21 +85,21 @@ The limit is 3% of the 0.63 V supply (18.9 mV) per rail at SS, 100 C, from the
 bump to the cell, with 2.0 mW for each register file. The drop inside the block
 and the drop of the chip's supply network up to the bump add, so the chip may
 add no more than the difference between 3% and the block's figure on each rail.
-The block's figures are those of layout run 29, on the sign-off's power of its
-instances on the testbench's workload (39.3 mW on each rail, register files
+The block's figures are those of layout run 30, on the sign-off's power of its
+instances on the testbench's workload (39.1 mW on each rail, register files
 included at 2.0 mW each):
 
 ====== =================== ========================= ========================= =============================
 Rail   Power (mW)          Worst drop in the block   Location of the worst     Left for the chip
                                                      drop (um)
 ====== =================== ========================= ========================= =============================
-VDD    39.3                15.2 mV (2.42%)           deskew bank 1 high,       3.7 mV (0.58%)
+VDD    39.1                15.1 mV (2.39%)           deskew bank 1 high,       3.8 mV (0.61%)
                                                      (58.1, 127.8)
-VSS    39.3                16.9 mV (2.69%)           west edge, (3.2, 132.3)   2.0 mV (0.31%)
+VSS    39.1                16.8 mV (2.67%)           west edge, (3.4, 124.7)   2.1 mV (0.33%)
 ====== =================== ========================= ========================= =============================
 
 The current of each bump site is given in the IR view. The largest is 11.1 mA on
-VDD, at (10, 110), and 18.4 mA on VSS, at (60, 110). Each rail draws 62.3 mA in
+VDD, at (10, 110), and 18.2 mA on VSS, at (60, 110). Each rail draws 62.0 mA in
 all.
 
 Clocks and port budgets

@@ -19,16 +19,16 @@ that they serve, and the placed cells coloured by unit. `doc/layout_grid.png`
 shows the power grid and the bump sites.
 
 **The design is not signed off.** Release 1.1 is commit f4eb92d: the RTL with
-the elastic-buffer write fix (commit d104c2d, review table DR24) and its layout,
-run 30. One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of that
-commit rebuilt run 30 exactly and ended SIGNOFF FAIL: 27 checks passed
+the elastic-buffer write fix (commit d104c2d, review table DR24) and its
+layout, run 30. One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout
+of that commit rebuilt run 30 exactly and ended SIGNOFF FAIL: 27 checks passed
 (`sdc` among them, 21 of 21), the two static drop items stand open with a
 `tool:` reason, and `rtl` failed on 746 registers fed by two unpacked arrays,
-whose bits the netlist and the check's reading of the RTL name differently.
-The same check on the same netlist, run alone, passed (runs record r08). The
+whose bits the netlist and the check's reading of the RTL name differently. The
+same check on the same netlist, run alone, passed (runs record r08). The
 configuration now lists those arrays under `[[retimed]]`, and the check alone
-passed again (7 of 7 items in 993 s); no whole run has followed. Release 1.0 (commit e830eb6, layout
-run 29) carried the ring overflow and failed `sdc`.
+passed again (7 of 7 items in 993 s); no whole run has followed. Release 1.0
+(commit e830eb6, layout run 29) carried the ring overflow and failed `sdc`.
 
 **RTL freeze:** the RTL was frozen at commit 5cb8573 (specification, RTL
 freeze). A later RTL change needs a reason from a report, a review or a failing

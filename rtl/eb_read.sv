@@ -205,7 +205,9 @@ module eb_read #(
   end
 
   logic [GROUPS-1:0] group_found;
-  logic [2:0]        group_first_stored [GROUPS];
+  // packed, so that each register bit has one name in the netlist and in
+  // any reading of the RTL
+  logic [GROUPS-1:0][2:0] group_first_stored;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -218,7 +220,9 @@ module eb_read #(
   end
 
   always_ff @(posedge clk) begin
-    group_first_stored <= group_first;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_first_stored[g] <= group_first[g];
+    end
   end
 
   // result: the first group found

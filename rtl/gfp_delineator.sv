@@ -169,7 +169,9 @@ module gfp_delineator #(
   logic [151:0] stage1_window;
   logic [15:0]  stage1_ok;
   logic [15:0]  stage1_fail;
-  logic [3:0]   stage1_term [16];
+  // packed, so that each register bit has one name in the netlist and in
+  // any reading of the RTL
+  logic [15:0][3:0] stage1_term;
   logic         stage1_found;
   logic [3:0]   stage1_hunt;
   logic [77:0]  stage1_chain;
@@ -186,7 +188,9 @@ module gfp_delineator #(
     stage1_window <= first_window;
     stage1_ok <= first_ok;
     stage1_fail <= first_fail;
-    stage1_term <= first_term;
+    for (int k = 0; k < 16; k++) begin
+      stage1_term[k] <= first_term[k];
+    end
     stage1_found <= first_found;
     stage1_hunt <= first_hunt;
     stage1_chain <= first_chain_packed;
@@ -556,9 +560,10 @@ module gfp_delineator #(
   logic         stage3_error;
   logic [4:0]   stage3_kept;
   logic [2:0]   stage3_ahead;
-  logic [7:0]   stage3_byte  [16];
+  // packed, as stage1_term
+  logic [15:0][7:0] stage3_byte;
   logic [47:0]  stage3_take;
-  logic [3:0]   stage3_shift [16];
+  logic [15:0][3:0] stage3_shift;
   logic [15:0]  stage3_packed;
   logic         stage3_clk;
 
@@ -570,9 +575,11 @@ module gfp_delineator #(
   );
 
   always_ff @(posedge stage3_clk) begin
-    stage3_byte <= packed_byte;
+    for (int p = 0; p < 16; p++) begin
+      stage3_byte[p] <= packed_byte[p];
+      stage3_shift[p] <= packed_shift[p];
+    end
     stage3_take <= packed_take;
-    stage3_shift <= packed_shift;
     stage3_packed <= packed_valid;
     stage3_kept <= pack_kept;
     stage3_ahead <= pack_ahead;
@@ -667,7 +674,9 @@ module gfp_delineator #(
     descramble = stage3_payload && !stage3_cbr;
 
     // last three shifts of the pack
-    pack_byte = stage3_byte;
+    for (int p = 0; p < 16; p++) begin
+      pack_byte[p] = stage3_byte[p];
+    end
     for (int b = 1; b < 4; b++) begin
       for (int p = 0; p < 16; p++) begin
         if (p >= (1 << b) && stage3_take[16*(b - 1) + p]) begin
@@ -699,7 +708,9 @@ module gfp_delineator #(
     for (int p = 0; p < 16; p++) begin
       move_byte[p] = pack_byte[p] ^ (descramble ? {stream[p][2:0], stream[p + 1][7:3]} : 8'h00);
     end
-    move_shift = stage3_shift;
+    for (int p = 0; p < 16; p++) begin
+      move_shift[p] = stage3_shift[p];
+    end
     move_valid = stage3_packed;
     for (int b = 3; b >= 0; b--) begin
       for (int p = 0; p < 16; p++) begin

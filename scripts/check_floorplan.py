@@ -267,8 +267,10 @@ def check_scan(design, masters, settings):
     for name, net in port_net.items():
         port_on[net].append(name)
 
+    # buffers and inverters, the kit's clock inverters (CKINVDC) among them,
+    # which repair also puts on data nets
     def is_buffer(inst):
-        return re.match(r"(BUF|INV|HB)", components[inst][0]) is not None
+        return re.match(r"(BUF|INV|HB|CKINV)", components[inst][0]) is not None
 
     def output_net(inst):
         master = components[inst][0]

@@ -84,7 +84,7 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash
 	touch $@
 
 # placement: global placement, scan stitch, pins, resizing, detailed placement
-PLACE_INPUTS := flow/place.mk flow/density.tcl flow/density_release.tcl flow/scan_stitch.tcl flow/pins.tcl
+PLACE_INPUTS := flow/place.mk flow/density.tcl flow/global_place_post.tcl flow/scan_stitch.tcl flow/pins.tcl
 
 $(STAMPS)/place.hash: FORCE | $(STAMPS)/floorplan.done
 	@flow/stage_hash.sh $@ $(STAMPS)/floorplan.hash $(PLACE_INPUTS)

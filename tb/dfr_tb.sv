@@ -168,6 +168,8 @@ module dfr_tb;
   int stop_word = -1;
   int gap_percent = 0;
   rng feed_random = null;
+  bit follow_gaps = 0;
+  int gap_frame = -1;
   int rx_frame = 0;
   int rx_word = 0;
   int full_frames = 0;
@@ -290,6 +292,7 @@ module dfr_tb;
   endfunction
 
   function automatic void drive_fec_rx();
+    bit boundary_gap;
     if (feed_mode == 2) begin
       logic [129:0] head = loop_line[LOOP_LATENCY - 1];
       int head_frame = loop_frame[LOOP_LATENCY - 1];
@@ -309,7 +312,14 @@ module dfr_tb;
       feed_on = 0;
       stop_word = -1;
     end
-    if (feed_mode == 1 && feed_on && (gap_percent == 0 || feed_random.below(100) >= gap_percent)) begin
+    // Where follow_gaps is set, fec_rx idles for a cycle ahead of each frame
+    // whose kept OMFI is taken from the received values, since a gap there
+    // must not delay the new value.
+    boundary_gap = follow_gaps && feed_mode == 1 && feed_on && rx_word == 0 && rx_frame != gap_frame &&
+                   (rx_frame == first_rx_frame + 3 ||
+                    (rx_frame > first_rx_frame + 3 && otu.omfi(rx_frame) != (otu.omfi(rx_frame - 1) + 1) % 80));
+    if (boundary_gap) gap_frame = rx_frame;
+    if (feed_mode == 1 && feed_on && !boundary_gap && (gap_percent == 0 || feed_random.below(100) >= gap_percent)) begin
       fec_rx_valid <= 1'b1;
       fec_rx_sof <= rx_word == 0;
       fec_rx_data <= otu.word(rx_frame, rx_word);
@@ -1113,6 +1123,7 @@ module dfr_tb;
     int frame, m1, m2;
     watchdog_limit = 60_000;
     pclk_ns = PCLK_FAST_NS;
+    follow_gaps = 1;
     common_start_direct(2);
     deal_slots(counts, lists);
     t[0] = add_context(0, 1, 15200, lists[0], "Cm 1 then 15200");
@@ -1153,6 +1164,9 @@ module dfr_tb;
       for (int c = 0; c < CONTEXTS; c++) check_context_status(c, 0);
       wait_frame(corrupt - 1);
       apb_read('h708, count_before);
+      check(count_before == otu.disagreements(first_rx_frame, corrupt - 2),
+            $sformatf("OMFI_ERROR_COUNT reads %0d after the OMFI jumps, expected %0d",
+                      count_before, otu.disagreements(first_rx_frame, corrupt - 2)));
       wait_frame(corrupt + 2);
       apb_read('h708, count_after);
       check(count_after == count_before + 1, $sformatf("OMFI_ERROR_COUNT went from %0d to %0d over one corrupted OMFI", count_before, count_after));

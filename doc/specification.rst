@@ -82,11 +82,14 @@ The units below follow the data. Each is one module in one file.
   A group is overwritten 12 groups after it was written. The reader takes 20
   cycles for one round of the lanes, which costs almost one group, so a group may
   be read while its lane is at most 11 groups ahead. A finished group can also
-  wait up to 9 cycles for its bank's write port, almost half a group, so 9.5
-  groups of skew (217 ns at the OTU4 rate) are absorbed in every lane phase.
-  In simulation, skews up to 10 groups passed at 70% and 80% lane valid, and
-  with the ten lanes of a bank in one byte phase the alignment was dropped
-  from 1,232 bits (9.6 groups).
+  wait up to 9 cycles for its bank's write port, almost half a group, which
+  leaves 9.5 groups. The derivation misses at least one more byte: in skew
+  scans of the testbench the alignment held at 1,200 bits and was dropped at
+  1,208 bits, with the ten lanes of bank 0 in one byte phase, the latest lane
+  first in the bank's round robin and the earliest lane in bank 1. The block
+  states 1,200 bits (9.375 groups, 214 ns at the OTU4 rate), and the run
+  ``lanes`` holds bank 0 in that arrangement at that skew. No derivation covers
+  every arrangement.
   A lane more than 11 groups ahead is an overrun. The rare write that lands just
   before its read is caught at the data stage: the word and those behind it are
   suppressed, and the alignment is dropped and counted, as it is when a lane
@@ -375,6 +378,11 @@ and 1 east and bank 2 west. Banks 1 and 2 face each other across one channel of
 18.9 um that holds the logic of both, and bank 0 has a channel of 13.2 um of its
 own. Every pin edge stands midway between two of the core grid's M5 pairs, whose
 via stacks would otherwise block access to the M4 pins.
+
+Each port of the lane, FEC, egress and APB groups has its buffer at its pin,
+placed there after global placement and left in place by repair. The load that
+a port presents outside is then one cell's input and a short wire, as its
+timing view gives it.
 
 The outline is frozen at RTL freeze (die 220.225 x 147.544 um, core 1.08 um
 inside it) and given to the flow as numbers, so that no change of the netlist

@@ -985,6 +985,37 @@ module dfr_tb;
     lanes_on = 1;
   endtask
 
+  // Lane first + 39 goes to receive position 0 at the given skew, and
+  // positions 1 to 8 sit whole groups from it on the same valid cycles, so the
+  // nine finish their groups together. Position 9 sits half a group off and is
+  // written alone, so bank 0's round robin starts each burst at position 0.
+  // Lane first + 38 goes to bank 1 with no skew. It carries group 19 of frame
+  // first + 39, the last read of the first round, where a longer wait of
+  // position 0 for the write port shows as an overrun.
+  function automatic void bank_0_at_skew_limit(int skew);
+    int latest = (lanes.first_frame + 39) % 20;
+    int earliest = (lanes.first_frame + 38) % 20;
+    for (int p = 0; p < 20; p++) begin
+      if (lanes.lane_at[p] == latest) begin
+        lanes.lane_at[p] = lanes.lane_at[0];
+        lanes.lane_at[0] = latest;
+      end
+    end
+    for (int p = 0; p < 10; p++) begin
+      if (lanes.lane_at[p] == earliest) begin
+        int q = 10 + lanes.random.below(10);
+        lanes.lane_at[p] = lanes.lane_at[q];
+        lanes.lane_at[q] = earliest;
+      end
+    end
+    lanes.set_skew(latest, skew);
+    for (int p = 1; p < 9; p++)
+      lanes.set_skew(lanes.lane_at[p], skew % 128 + 128 * lanes.random.below(skew / 128 + 1));
+    lanes.set_skew(lanes.lane_at[9], (skew + 64) % 128 + 128 * lanes.random.below((skew - 64) / 128 + 1));
+    lanes.set_skew(earliest, 0);
+    lane_phase[1] = lane_phase[0];
+  endfunction
+
   task automatic wait_alignment(int limit_cycles);
     longint start = cycle;
     while (fec_frame < 0 && cycle < start + longint'(limit_cycles)) idle(100);
@@ -1059,6 +1090,7 @@ module dfr_tb;
     reset_all();
     otu.omfi_offset = 0;
     start_lanes(0, 1006, 1, 5);
+    bank_0_at_skew_limit(1200);
     register_map_check();
     wait_alignment(60_000);
     fec_check_on = 1;
@@ -1067,7 +1099,7 @@ module dfr_tb;
     apb_read('h004, data);
     check(data[20:0] == 21'h1FFFFF, $sformatf("STATUS %08h after alignment", data));
     expect_register('h700, 0, "LANE_LOSS_COUNT before the loss");
-    expect_register('h70C, 0, "DESKEW_ERROR_COUNT before the loss");
+    expect_register('h70C, 0, "DESKEW_ERROR_COUNT with 1,200 bits of skew, before the loss");
     check(fec_frames_checked >= 2, "no fec_tx frame checked before the loss");
 
     // Lane 5 shows its FAS in frame 45. It is lost in the frame before, so that

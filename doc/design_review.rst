@@ -229,7 +229,31 @@ flow run that covers it. Runs are the testbench's ``+test=`` names.
        (229 ns) that the interface promised. The derivation left out the
        bank write port's wait of up to 9 cycles.
      - minor
-     - The specification and interface state 9.5 groups (217 ns), above the
-       required 180 ns. The RTL is unchanged.
-     - a skew scan in a copy of the testbench; no design run checks the
-       figure
+     - The specification and interface stated 9.5 groups (217 ns). A later
+       scan found an arrangement (bank 0's latest lane first in its round
+       robin, the earliest lane in bank 1) that drops the alignment at 1,208
+       bits, and they now state 1,200 bits (214 ns), above the required
+       180 ns. The RTL is unchanged.
+     - ``lanes`` (bank 0 in that arrangement at 1,200 bits)
+   * - DR26
+     - The bits of four registered unpacked arrays (``stage1_term``,
+       ``stage3_byte`` and ``stage3_shift`` of the GFP delineator,
+       ``group_first_stored`` of the elastic-buffer read) were named by element
+       and bit in the netlist, and by one flat index in one of the sign-off's
+       readings of the RTL. Where the whole sign-off used that reading, 746
+       registers that they feed failed its ``rtl`` check.
+     - moderate
+     - The four arrays are declared packed and loaded element by element, so
+       each bit has one name in the netlist and in every reading of the RTL;
+       the ``[[retimed]]`` entry that covered them is gone.
+     - the whole sign-off of release 1.2 (runs record r09)
+   * - DR27
+     - Global placement pulled 140 port buffers more than 10 um from their
+       pins, up to 120 um, and on layout run 31 one input lost its buffer.
+       The timing views leave those wires out, and port timing on the views
+       differed from flat timing by up to 3.24 ps, with hold at
+       ``fec_rx_data[4]`` better on the view than flat.
+     - moderate
+     - Each port's buffer is put at its pin after global placement and kept
+       from removal and resizing.
+     - ``make port-timing`` on layout run 32: within 0.61 ps

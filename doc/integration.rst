@@ -44,6 +44,12 @@ area    M7     ``VDD``, ``VSS``                                          straps 
 ``apb_paddr[1:0]`` and ``apb_pwdata`` bits 5, 6 and 8 to 31 are not read by the
 block. Their pins are spread along the south edge, and they may be tied off.
 
+Every other pin of these groups drives or is driven by one buffer or inverter
+within 10 um of it, and on three FEC and three lane inputs a hold delay cell
+stands between the pin and the buffer. The Liberty views' pin capacitance is
+that cell's input, and port timing on the views stays within 0.61 ps of flat
+timing on layout run 32.
+
 Power
 -----
 

@@ -26,9 +26,13 @@ Run   Stage reached                RTL      WNS ps  TNS ps   Hold ps Overflow  D
 28    GDS, after ECO               5cb8573  +78.9   0        +7.3    2         0      n/a       r06_floorplan_grid_and_closure
 29    GDS, after ECO               5cb8573  +78.9   0        +7.3    2         0      n/a       r06_floorplan_grid_and_closure
 30    GDS, after ECO               d104c2d  +67.6   0        +7.2    4         0      n/a       r08_ring_overflow_and_release_1_1
+31    GDS, after ECO               3648859  +62.1   0        +7.8    1         0      n/a       r09_rtl_readings_port_cells_release_1_2
+32    GDS, after ECO               3648859  +54.0   0        +8.3    1         0      n/a       r09_rtl_readings_port_cells_release_1_2
 ===== ============================ ======== ======= ======== ======= ========= ====== ========= ====================================
 
 Runs 5, 6, 8, 10, 15, 16, 18 to 24 and 28b changed one setting each and are
 described in their record only. Run 29 is the layout of release 1.0 (RTL
-5cb8573). Run 30 is the layout of record, on the RTL with the elastic-buffer
-write fix, which the release 1.1 run repeats from a clean checkout.
+5cb8573). Run 30 is the layout of release 1.1, on the RTL with the
+elastic-buffer write fix. Run 31 is its flow on the RTL with packed arrays,
+and run 32, with each port's buffer at its pin, is the layout of record, which
+the release 1.2 run repeats from a clean checkout.

@@ -32,7 +32,8 @@ run, and release 1.0 (commit e830eb6, layout run 29) carried the ring overflow
 and failed `sdc`.
 
 Commits after 7d29b01 change the testbench (the `gmp` and `lanes` runs), the
-documents and the run records, and no layout file. No whole sign-off has run
+documents, the run records and the figures in the pending rows, and no layout
+file. No whole sign-off has run
 on them; continuous integration has (below).
 
 **RTL freeze:** the RTL was frozen at commit 5cb8573 (specification, RTL

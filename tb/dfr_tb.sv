@@ -1906,6 +1906,11 @@ module dfr_tb;
     int order[CONTEXTS];
     int slots[$];
     int large_slots, small_contexts, frame;
+    int constructed = 0;
+    if ($value$plusargs("table=%d", constructed)) begin
+      test_eb_constructed(constructed);
+      return;
+    end
     watchdog_limit = 120_000;
     pclk_ns = PCLK_FAST_NS;
     common_start_direct(0);
@@ -1947,6 +1952,161 @@ module dfr_tb;
     wait_locked(next_boundary(frame) + 8);
     for (int k = 0; k <= small_contexts; k++) check_context_status(order[k], 1);
     wait_frame(current_frame() + 30);
+    stop_and_drain();
+    final_checks();
+    summary();
+  endtask
+
+  // ring position of a context at the start of a frame, in words, from the
+  // bytes that the model has put into its slots since its first multiframe
+  function automatic int ring_word_at(int c, int frame);
+    tributary trib = otu.tribs[c];
+    longint bytes = 0;
+    for (int f = 0; f < frame; f++) begin
+      int m = otu.mf(f);
+      int cm = trib.cm_for(m);
+      if (m < trib.start_mf || m == trib.pause_mf) continue;
+      for (int round = 0; round < ROUNDS; round++)
+        if ((190 * otu.omfi(f) + round + 1) * cm % SLOT_BYTES < cm) bytes += longint'(trib.slots.size());
+    end
+    return int'(bytes / 16 % longint'(granule_word(c, 81)));
+  endfunction
+
+  // first ring word of a slot's granule, counted from the context's lowest slot
+  function automatic int granule_word(int c, int slot);
+    int word = 0;
+    foreach (otu.tribs[c].slots[i]) if (otu.tribs[c].slots[i] < slot) word += otu.tribs[c].slots[i] <= 64 ? 5 : 4;
+    return word;
+  endfunction
+
+  // Adds one-slot CBR contexts at a forced boundary that finds the fast
+  // context between ring words at and at + 11. Its ring moves by about 169
+  // words a frame, so such a boundary comes within some 60 frames. The
+  // table is written in the frame before the jump, with no natural boundary
+  // near, so the activation cannot take effect early.
+  task automatic add_at_ring_word(int fast, int added[$], int added_slots[$], int at);
+    int capacity = granule_word(fast, 81);
+    int pick = -1;
+    int boundary;
+    int unsigned data;
+    int none[$];
+    bit wanted[80] = '{default: 0};
+    for (int f = current_frame() + 3; f < current_frame() + 160 && pick < 0; f++) begin
+      bit clear = otu.omfi(f) != 77;
+      for (int g = f - 2; g <= f + 2; g++) if (otu.omfi(g) == 0) clear = 0;
+      if (clear && (ring_word_at(fast, f + 3) - at + capacity) % capacity < 12) pick = f;
+    end
+    if (pick < 0) begin
+      fail($sformatf("no boundary finds context %0d at ring word %0d", fast, at));
+      return;
+    end
+    boundary = force_boundary(pick);
+    check(boundary == pick + 3, $sformatf("boundary forced at frame %0d, expected %0d", boundary, pick + 3));
+    note($sformatf("activation at frame %0d finds context %0d at ring word %0d, slot 65 at word %0d", boundary, fast,
+                   ring_word_at(fast, boundary), granule_word(fast, 65)));
+    wait_frame(pick - 1);
+    foreach (added[k]) begin
+      tributary trib = add_context(added[k], 1, 15200, none, "CBR on one slot, added");
+      trib.next_slots = '{added_slots[k]};
+      trib.slots_change = 1;
+      trib.start_mf = otu.mf(boundary) + 1;
+      wanted[added_slots[k] - 1] = 1;
+      apb_write('h100 + 4 * (added_slots[k] - 1), 32'h80 | added[k]);
+      apb_write('h300 + 4 * added[k], 1);
+    end
+    otu.switch_frame = boundary;
+    jump_to_jc(boundary, wanted);
+    apb_write('h008, 1);
+    apb_read('h008, data);
+    check(data[0] == 1, "no activation pending for the added contexts");
+    check(current_frame() < boundary, "table of the added contexts written after its boundary");
+    wait_frame(boundary + 1);
+    confirm_activation();
+    wait_locked(boundary + 16);
+  endtask
+
+  // slot s to context pattern[(s - 1) % size], up to slot last
+  function automatic void interleave(int pattern[$], int last, ref int lists[CONTEXTS][$]);
+    for (int s = 1; s <= last; s++) lists[pattern[(s - 1) % pattern.size()]].push_back(s);
+  endfunction
+
+  // Constructed slot tables, chosen with +table=N in place of the seed's
+  // draw, for the two ways in which a ring can overflow with egress_ready
+  // high. Every context is CBR at Cm 15,200 unless set otherwise.
+  //
+  // Tables 1 to 8 hold an ODUflex GFP context on 73 slots behind the shared
+  // search. An activation adds one-slot contexts on slots 1 to 7, and their
+  // first walks and lookahead take the search for about 30 cycles, while the
+  // large context runs through the four-word granules of slots 65 to 80 and
+  // needs a new slot about every 4.4 cycles. The tables differ in the ring
+  // word at which the activation finds it, in the number of contexts added
+  // and in its context number.
+  //
+  // Tables 9 to 12 put several fast contexts into one bank at once. Their
+  // slots are interleaved, so they move through the banks together and
+  // complete words in the same cycles. Tables 11 and 12 came from searches
+  // for the most contexts with two words waiting in one bank.
+  localparam int EB_CONSTRUCTED_TABLES = 12;
+
+  task automatic test_eb_constructed(int number);
+    int ring_at[8] = '{285, 273, 297, 309, 321, 333, 309, 285};
+    int searched[80] = '{2, 1, 0, 0, 0, 3, 0, 3, 1, 0, 3, 3, 3, 0, 3, 2, 0, 3, 1, 2, 3, 3, 3, 3, 0, 3, 0, 0, 3, 3, 0, 1,
+                         0, 4, 0, 0, 3, 0, 0, 2, 1, 3, 1, 2, 3, 3, 1, 0, 3, 3, 3, 0, 3, 3, 3, 0, 4, 3, 3, 3, 3, 5, 3, 3,
+                         0, 1, 0, 7, 0, 6, 2, 2, 3, 3, 1, 3, 0, 3, 0, 2};
+    int lists[CONTEXTS][$];
+    int cm[CONTEXTS] = '{default: 15200};
+    int added[$];
+    int added_slots[$];
+    int fast = -1;
+    int frame;
+    watchdog_limit = 160_000;
+    pclk_ns = PCLK_FAST_NS;
+    common_start_direct(0);
+    case (number)
+      1, 2, 3, 4, 5, 6, 7, 8: begin
+        fast = number == 8 ? 7 : 0;
+        for (int s = 8; s <= 80; s++) lists[fast].push_back(s);
+        for (int k = 0; k < (number == 7 ? 6 : 7); k++) begin
+          added.push_back(k < fast ? k : k + 1);
+          added_slots.push_back(k + 1);
+        end
+      end
+      9: interleave('{0, 1, 2, 3, 4, 5, 6, 7}, 80, lists);
+      10: begin
+        interleave('{0, 1, 2, 3}, 72, lists);
+        for (int s = 73; s <= 80; s++) lists[4 + (s - 73) / 2].push_back(s);
+      end
+      11: begin
+        interleave('{3, 3, 0, 0, 3, 3, 2, 0, 1}, 74, lists);
+        lists[4] = '{75, 79};
+        lists[5] = '{76, 80};
+        lists[6] = '{77};
+        lists[7] = '{78};
+        cm = '{15200, 15199, 15200, 15100, 15100, 15100, 15100, 15100};
+      end
+      12: begin
+        for (int s = 1; s <= 80; s++) lists[searched[s - 1]].push_back(s);
+        cm = '{14978, 14982, 14303, 15016, 15035, 15012, 15010, 15056};
+      end
+      default: begin
+        fail($sformatf("no constructed table %0d", number));
+        finish_run();
+      end
+    endcase
+
+    for (int c = 0; c < CONTEXTS; c++) begin
+      bit cbr = c != fast;
+      string name;
+      if (lists[c].size() == 0) continue;
+      name = $sformatf("%s on %0d slots", cbr ? "CBR" : "ODUflex GFP", lists[c].size());
+      void'(add_context(c, cbr, cm[c], lists[c], name));
+      note($sformatf("table %0d: context %0d %s, Cm %0d, slots%s", number, c, name, cm[c], slot_text(lists[c])));
+    end
+    bring_up(frame);
+    wait_locked(next_boundary(frame) + 8);
+    if (added.size() > 0) add_at_ring_word(fast, added, added_slots, ring_at[number - 1]);
+    for (int c = 0; c < CONTEXTS; c++) if (otu.tribs[c] != null) check_context_status(c, 1);
+    wait_frame(current_frame() + 12);
     stop_and_drain();
     final_checks();
     summary();

@@ -3,14 +3,16 @@
 # four-state simulation of a gate-level netlist: poppy, compiled and run at once
 SIM_RUN = poppy sim
 
-# the testbench run eb_tables on TABLES random slot tables, one a seed, from one
-# build of the bench with the sign-off's options. RTL_DIR=FOLDER takes the RTL
-# from another folder.
+# the testbench run eb_tables on TABLES random slot tables, one a seed, and on
+# every constructed table (+table=N), each set from one build of the bench with
+# the sign-off's options. RTL_DIR=FOLDER takes the RTL from another folder.
 TABLES ?= 200
 JOBS ?= 6
 RTL_DIR ?= rtl
 EB_TABLES_DIR ?= build/eb-tables
+EB_CONSTRUCTED_DIR ?= build/eb-constructed
 EB_TABLES_SECONDS ?= 600
+CONSTRUCTED_TABLES = $(shell sed -n 's/^ *localparam int EB_CONSTRUCTED_TABLES = \([0-9]*\);/\1/p' tb/dfr_tb.sv)
 BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_BUILD = poppy verilate --poppy-as-verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --cc --main --exe \
@@ -27,29 +29,44 @@ endmodule
 endef
 export CLOCK_GATE_MODEL
 
-.PHONY: eb-tables
-eb-tables:
-	rm -rf $(EB_TABLES_DIR)
-	mkdir -p $(EB_TABLES_DIR)/runs
-	echo "$$CLOCK_GATE_MODEL" > $(EB_TABLES_DIR)/cells.sv
-	$(BENCH_BUILD) --Mdir $(EB_TABLES_DIR)/obj -I$(RTL_DIR) -Itb -I. $(EB_TABLES_DIR)/cells.sv $(MACRO_MODEL) \
-	  $(addprefix $(RTL_DIR)/,$(notdir $(RTL_FILES))) $(BENCH_FILES) > $(EB_TABLES_DIR)/build.log 2>&1 \
-	  || { grep -m5 '%Error' $(EB_TABLES_DIR)/build.log; exit 1; }
-	MAKEFLAGS= make -s -C $(EB_TABLES_DIR)/obj -f Vbench.mk -j $(JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
-	  > $(EB_TABLES_DIR)/compile.log 2>&1 || { tail -5 $(EB_TABLES_DIR)/compile.log; exit 1; }
-	seq 1 $(TABLES) | xargs -P $(JOBS) -I{} sh -c 'timeout $(EB_TABLES_SECONDS) $(EB_TABLES_DIR)/obj/bench \
-	  +verilator+seed+1 +test=eb_tables +seed={} +period_ns=1 > $(EB_TABLES_DIR)/runs/{}.log 2>&1; \
-	  echo $$? > $(EB_TABLES_DIR)/runs/{}.rc'
-	@passed=0; failures=(); \
-	for seed in $$(seq 1 $(TABLES)); do \
-	  log=$(EB_TABLES_DIR)/runs/$$seed.log; code=$$(cat $(EB_TABLES_DIR)/runs/$$seed.rc 2>/dev/null || echo none); \
+# bench build in folder $(1)
+define eb_bench_build
+	rm -rf $(1)
+	mkdir -p $(1)/runs
+	echo "$$CLOCK_GATE_MODEL" > $(1)/cells.sv
+	$(BENCH_BUILD) --Mdir $(1)/obj -I$(RTL_DIR) -Itb -I. $(1)/cells.sv $(MACRO_MODEL) \
+	  $(addprefix $(RTL_DIR)/,$(notdir $(RTL_FILES))) $(BENCH_FILES) > $(1)/build.log 2>&1 \
+	  || { grep -m5 '%Error' $(1)/build.log; exit 1; }
+	MAKEFLAGS= make -s -C $(1)/obj -f Vbench.mk -j $(JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
+	  > $(1)/compile.log 2>&1 || { tail -5 $(1)/compile.log; exit 1; }
+endef
+
+# eb_tables runs in folder $(1), one for each number in $(2), given to the
+# bench as +$(3)=N; fails unless every run ends with BENCH PASS
+define eb_tables_run
+	for number in $(2); do echo $$number; done | xargs -P $(JOBS) -I{} sh -c 'timeout $(EB_TABLES_SECONDS) \
+	  $(1)/obj/bench +verilator+seed+1 +test=eb_tables +$(3)={} +period_ns=1 > $(1)/runs/{}.log 2>&1; \
+	  echo $$? > $(1)/runs/{}.rc'
+	@passed=0; total=0; failures=(); \
+	for number in $(2); do \
+	  total=$$((total + 1)); log=$(1)/runs/$$number.log; code=$$(cat $(1)/runs/$$number.rc 2>/dev/null || echo none); \
 	  if [[ -f $$log && $$code == 0 ]] && grep -qx 'BENCH PASS' $$log && ! grep -qE '^(ERROR|BENCH FAIL)|%Error|%Fatal' $$log; then \
 	    passed=$$((passed + 1)); continue; fi; \
 	  if [[ ! -f $$log ]]; then why="no log"; \
 	  elif [[ $$code == 124 ]]; then why="no verdict after $(EB_TABLES_SECONDS) s"; \
 	  else why=$$(grep -m1 -E '^ERROR|%Error|%Fatal|BENCH FAIL' $$log || echo "no BENCH PASS, exit $$code"); fi; \
-	  failures+=("seed $$seed: $${why:0:200}"); \
+	  failures+=("$(3) $$number: $${why:0:200}"); \
 	done; \
-	echo "eb_tables: $$passed of $(TABLES) tables passed ($(RTL_DIR), logs in $(EB_TABLES_DIR)/runs)"; \
+	echo "eb_tables: $$passed of $$total $(4) tables passed ($(RTL_DIR), logs in $(1)/runs)"; \
 	for line in "$${failures[@]}"; do echo "$$line"; done; \
-	(( passed == $(TABLES) ))
+	(( total > 0 && passed == total ))
+endef
+
+.PHONY: eb-tables eb-constructed
+eb-tables:
+	$(call eb_bench_build,$(EB_TABLES_DIR))
+	$(call eb_tables_run,$(EB_TABLES_DIR),$(shell seq 1 $(TABLES)),seed,random)
+
+eb-constructed:
+	$(call eb_bench_build,$(EB_CONSTRUCTED_DIR))
+	$(call eb_tables_run,$(EB_CONSTRUCTED_DIR),$(shell seq 1 $(CONSTRUCTED_TABLES)),table,constructed)

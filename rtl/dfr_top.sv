@@ -421,6 +421,7 @@ module dfr_top #(
     .word_completing    (word_completing),
     .word_overflow      (word_overflow),
     .read_release       (read_release),
+    .cm_in_force        (cm_valid),
     .word_taken         (word_taken),
     .context_clear      (context_clear),
     .flush              (flush),

@@ -13,6 +13,7 @@ module eb_write #(
   input  logic [CONTEXTS-1:0]     word_completing,
   input  logic [CONTEXTS-1:0]     word_overflow,
   input  logic [CONTEXTS-1:0]     read_release,
+  input  logic [CONTEXTS-1:0]     cm_in_force,
   output logic [CONTEXTS-1:0]     word_taken,
   output logic [CONTEXTS-1:0]     context_clear,
   output logic [CONTEXTS-1:0]     flush,
@@ -122,7 +123,15 @@ module eb_write #(
   // applied after the arbiter, to keep it off the arbiter's chain. The table
   // can change under a walk only at an activation, which flushes every
   // context whose members change.
+  //
+  // Contexts with a Cm in force are picked first, by round robin among
+  // them. The walks that an activation asks for at once would otherwise
+  // hold back a running context, while a context without a Cm writes
+  // nothing before the next multiframe. Both round robins are formed side
+  // by side and the choice between them comes last, to keep the pick's
+  // chain short.
   logic [CONTEXTS-1:0] walk_request;
+  logic [CONTEXTS-1:0] walk_favoured;
   logic [CONTEXTS-1:0] walk_pick;
   logic [4:0]          walk_pointer;
   logic                walk_valid;
@@ -142,7 +151,9 @@ module eb_write #(
                      && !walk_grant[c]
                      && !search_grant[c];
     end
-    walk_pick = round_robin(walk_request, walk_pointer);
+    walk_favoured = walk_request & cm_in_force;
+    walk_pick = (|walk_favoured) ? round_robin(walk_favoured, walk_pointer)
+                                 : round_robin(walk_request, walk_pointer);
   end
 
   always_ff @(posedge clk) begin

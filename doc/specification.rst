@@ -243,6 +243,20 @@ soonest, which is not before the answer since K + 2 <= 4L - 1. A search
 that waits behind the context's own earlier search is not covered by this
 argument.
 
+The search serves first the contexts that have a Cm in force (``cm_valid`` of
+the GMP decision unit), by round robin among them, and the others only in a
+cycle in which none of those asks. A context without a Cm in force writes no
+word before the next multiframe starts, so it loses nothing by waiting. The
+priority matters at a table activation, after which the contexts that it adds
+or changes need up to (K - 1)(1 + L) searches in a row. With one round robin
+among all contexts, a running context then received about one answer in K
+cycles while it moved to a new granule every 4.5 cycles, ran out of known slots
+and overflowed its ring, although its own slots did not change. That happened
+with one context on slots K to 80 at Cm = 15,200 and one new context on each of
+the slots 1 to K - 1, activated while the running context wrote in slots 65 to
+80, at K = 8 and at K = 10. A context that is not flushed by an activation
+keeps its Cm, so the activation's searches no longer compete with it.
+
 With K = CONTEXTS, the wait of a word for its bank follows from the frame,
 not from the arbitration. A context in a higher class goes first for as long
 as it keeps completing words in the same bank, so a word of the third class

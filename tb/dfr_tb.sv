@@ -985,22 +985,22 @@ module dfr_tb;
     lanes_on = 1;
   endtask
 
-  // Lane first + 39 goes to receive position 0 at the given skew, and
-  // positions 1 to 8 sit whole groups from it on the same valid cycles, so the
-  // nine finish their groups together. Position 9 sits half a group off and is
-  // written alone, so bank 0's round robin starts each burst at position 0.
-  // Lane first + 38 goes to bank 1 with no skew. It carries group 19 of frame
-  // first + 39, the last read of the first round, where a longer wait of
-  // position 0 for the write port shows as an overrun.
-  function automatic void bank_0_at_skew_limit(int skew);
-    int latest = (lanes.first_frame + 39) % 20;
-    int earliest = (lanes.first_frame + 38) % 20;
-    for (int p = 0; p < 20; p++) begin
-      if (lanes.lane_at[p] == latest) begin
-        lanes.lane_at[p] = lanes.lane_at[0];
-        lanes.lane_at[0] = latest;
-      end
-    end
+  // Lane first + 40 carries group 0 of frame first + 40, where the alignment
+  // starts, and takes the whole skew. It is the first lane of deskew bank 0 to
+  // go in frame, and the other nine lanes of the bank finish their groups in
+  // the same cycles, so the round robin serves it last and each of its groups
+  // waits 9 cycles for the write port. Lane first + 39 has no skew and carries
+  // group 19 of that frame, the last read of the first round. It goes to bank
+  // 1, whose lanes finish their groups in ten different cycles, so it never
+  // waits. Physical lanes 0 and 1 are idle in the first cycle of the lanes and
+  // every fifth cycle after it, lanes 2 and 3 one cycle earlier, which puts
+  // the two lanes' group ends furthest apart for the skew.
+  function automatic void lanes_at_skew_limit(int skew);
+    int latest = (lanes.first_frame + 40) % 20;
+    int earliest = (lanes.first_frame + 39) % 20;
+    int byte_offset = 1;
+    // the first lane words go out at the next falling edge of clk
+    longint first_cycle = clk ? cycle : cycle + 1;
     for (int p = 0; p < 10; p++) begin
       if (lanes.lane_at[p] == earliest) begin
         int q = 10 + lanes.random.below(10);
@@ -1008,12 +1008,21 @@ module dfr_tb;
         lanes.lane_at[q] = earliest;
       end
     end
-    lanes.set_skew(latest, skew);
-    for (int p = 1; p < 9; p++)
+    for (int p = 0; p < 10; p++)
       lanes.set_skew(lanes.lane_at[p], skew % 128 + 128 * lanes.random.below(skew / 128 + 1));
-    lanes.set_skew(lanes.lane_at[9], (skew + 64) % 128 + 128 * lanes.random.below((skew - 64) / 128 + 1));
-    lanes.set_skew(earliest, 0);
+    lanes.set_skew(latest, skew);
+    for (int p = 10; p < 20; p++) begin
+      if (lanes.lane_at[p] == earliest) begin
+        lanes.set_skew(earliest, 0);
+      end else begin
+        lanes.set_skew(lanes.lane_at[p], 8 * byte_offset + 128 * lanes.random.below((skew - 8 * byte_offset) / 128 + 1));
+        byte_offset++;
+      end
+    end
+    lane_phase[0] = int'((5 - first_cycle % 5) % 5);
     lane_phase[1] = lane_phase[0];
+    lane_phase[2] = (lane_phase[0] + 1) % 5;
+    lane_phase[3] = lane_phase[2];
   endfunction
 
   task automatic wait_alignment(int limit_cycles);
@@ -1090,7 +1099,7 @@ module dfr_tb;
     reset_all();
     otu.omfi_offset = 0;
     start_lanes(0, 1006, 1, 5);
-    bank_0_at_skew_limit(1200);
+    lanes_at_skew_limit(1184);
     register_map_check();
     wait_alignment(60_000);
     fec_check_on = 1;
@@ -1099,7 +1108,7 @@ module dfr_tb;
     apb_read('h004, data);
     check(data[20:0] == 21'h1FFFFF, $sformatf("STATUS %08h after alignment", data));
     expect_register('h700, 0, "LANE_LOSS_COUNT before the loss");
-    expect_register('h70C, 0, "DESKEW_ERROR_COUNT with 1,200 bits of skew, before the loss");
+    expect_register('h70C, 0, "DESKEW_ERROR_COUNT with 1,184 bits of skew, before the loss");
     check(fec_frames_checked >= 2, "no fec_tx frame checked before the loss");
 
     // Lane 5 shows its FAS in frame 45. It is lost in the frame before, so that

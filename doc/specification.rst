@@ -79,17 +79,31 @@ The units below follow the data. Each is one module in one file.
   the next group 0 written by any lane, the reader walks the first 20 groups of
   that frame without reading, to learn the latest lane, and then starts at group
   0 with that lag, so that it reads one group per cycle with no gap afterwards.
-  A group is overwritten 12 groups after it was written. The reader takes 20
-  cycles for one round of the lanes, which costs almost one group, so a group may
-  be read while its lane is at most 11 groups ahead. A finished group can also
-  wait up to 9 cycles for its bank's write port, almost half a group, which
-  leaves 9.5 groups. The derivation misses at least one more byte: in skew
-  scans of the testbench the alignment held at 1,200 bits and was dropped at
-  1,208 bits, with the ten lanes of bank 0 in one byte phase, the latest lane
-  first in the bank's round robin and the earliest lane in bank 1. The block
-  states 1,200 bits (9.375 groups, 214 ns at the OTU4 rate), and the run
-  ``lanes`` holds bank 0 in that arrangement at that skew. No derivation covers
-  every arrangement.
+  A group is overwritten 12 groups (240 cycles) after it was written, and its
+  read must be issued at least 2 cycles before that write. The skew limit is
+  derived at the test condition, with every physical lane valid four cycles in
+  five. Every lane then finishes a group every 20 cycles, each write port
+  repeats its order every 20 cycles, and the reader keeps the lag that it takes
+  at the start. The walk ends 22 cycles after the start lane's write of group
+  0, the first read follows 2 cycles later and the last read of the round 19
+  cycles after that. Every lane is read last in one frame of 20, so its read
+  trails the start lane's write of the same round by up to 43 cycles, and the
+  start lane's write may come at most 240 - 2 - 43 = 195 cycles after that of
+  any other lane. Where the latest lane is not the start lane, the walk waits
+  for it at a later place, which leaves more room. A write follows the end of
+  its group by 2 cycles and a wait of 0 to 9 cycles for the bank's write port,
+  so the group ends of two lanes may lie at most 186 cycles apart. A skew of at most 8K
+  bits moves the group ends by at most K valid cycles, which span at most K +
+  ceil(K / 4) cycles, and the valid phases of two physical lanes can add one
+  cycle more, so K may be 148. The block therefore absorbs 1,184 bits of skew
+  (9.25 groups, 211 ns at the OTU4 rate) in every lane arrangement. An input
+  with fewer valid cycles, spread as evenly, has more cycles per group for the
+  same overheads, so the test condition is the worst case. The limit is
+  reached with the latest lane starting the alignment and served last by its
+  bank's write port, the earliest lane in the other bank with no wait, and the
+  valid phases that part their group ends furthest. The run ``lanes`` holds
+  that arrangement at 1,184 bits, and at 1,185 bits the same arrangement drops
+  the alignment in the first round.
   A lane more than 11 groups ahead is an overrun. The rare write that lands just
   before its read is caught at the data stage: the word and those behind it are
   suppressed, and the alignment is dropped and counted, as it is when a lane

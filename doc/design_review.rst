@@ -227,14 +227,18 @@ flow run that covers it. Runs are the testbench's ``+test=`` names.
      - With the ten lanes of deskew bank 0 in one byte phase, the alignment
        was dropped at 1,232 bits of skew (9.6 groups), against the 10 groups
        (229 ns) that the interface promised. The derivation left out the
-       bank write port's wait of up to 9 cycles.
+       bank write port's wait of up to 9 cycles. The 9.5 groups derived next
+       were dropped at 1,208 bits in another arrangement.
      - minor
-     - The specification and interface stated 9.5 groups (217 ns). A later
-       scan found an arrangement (bank 0's latest lane first in its round
-       robin, the earliest lane in bank 1) that drops the alignment at 1,208
-       bits, and they now state 1,200 bits (214 ns), above the required
-       180 ns. The RTL is unchanged.
-     - ``lanes`` (bank 0 in that arrangement at 1,200 bits)
+     - The 9.5 groups (190 cycles) left 4 cycles too many, since the reader
+       trails the start lane by 43 cycles after its walk and a read must come
+       2 cycles before the write that overwrites it. They also took a skew of
+       K bytes as 1.25 K cycles, where two lanes' group ends can lie K +
+       ceil(K / 4) + 1 cycles apart. The specification now derives 1,184 bits
+       (211 ns) for every lane arrangement, above the required 180 ns. The RTL
+       is unchanged.
+     - ``lanes`` (the derived worst arrangement at 1,184 bits, where 1,185
+       bits drops the alignment)
    * - DR26
      - The bits of four registered unpacked arrays (``stage1_term``,
        ``stage3_byte`` and ``stage3_shift`` of the GFP delineator,

@@ -83,9 +83,9 @@ frame after five consecutive lane frames without it. Lane n's logical lane
 number is taken from the LLM byte when the lane goes in frame.
 
 The block aligns the 20 logical lanes once every lane is in frame with 20
-different lane numbers. It absorbs 214 ns of skew between logical lanes at the
-OTU4 rate (1,200 bits, 9.375 groups), above the required 180 ns. The figure
-rests on simulation of the worst lane arrangement found, not on a derivation. Skew beyond that, a lane leaving frame, or two lanes with one
+different lane numbers. It absorbs 211 ns of skew between logical lanes at the
+OTU4 rate (1,184 bits, 9.25 groups), above the required 180 ns, in every lane
+arrangement. Skew beyond that, a lane leaving frame, or two lanes with one
 lane number, stop the aligned stream, count in ``DESKEW_ERROR_COUNT`` and start a
 new alignment.
 

@@ -53,3 +53,44 @@ eb-tables:
 	echo "eb_tables: $$passed of $(TABLES) tables passed ($(RTL_DIR), logs in $(EB_TABLES_DIR)/runs)"; \
 	for line in "$${failures[@]}"; do echo "$$line"; done; \
 	(( passed == $(TABLES) ))
+
+# The bench's runs, as design.json lists them, on the RTL with its assertions,
+# every register and memory starting at one. BENCH_ONES_PLUSARGS adds to every
+# run (+seed=4, say).
+BENCH_ONES_DIR ?= build/bench-ones
+BENCH_ONES_JOBS ?= 2
+BENCH_ONES_SECONDS ?= 300
+BENCH_ONES_PLUSARGS ?=
+BENCH_PERIOD_NS = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+.PHONY: bench-ones
+bench-ones:
+	rm -rf $(BENCH_ONES_DIR)
+	mkdir -p $(BENCH_ONES_DIR)/runs
+	echo "$$CLOCK_GATE_MODEL" > $(BENCH_ONES_DIR)/cells.sv
+	$(BENCH_BUILD) --assert --Mdir $(BENCH_ONES_DIR)/obj -I$(RTL_DIR) -Itb -I. $(BENCH_ONES_DIR)/cells.sv $(MACRO_MODEL) \
+	  $(addprefix $(RTL_DIR)/,$(notdir $(RTL_FILES))) $(BENCH_FILES) > $(BENCH_ONES_DIR)/build.log 2>&1 \
+	  || { grep -m5 '%Error' $(BENCH_ONES_DIR)/build.log; exit 1; }
+	MAKEFLAGS= make -s -C $(BENCH_ONES_DIR)/obj -f Vbench.mk -j $(BENCH_ONES_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
+	  > $(BENCH_ONES_DIR)/compile.log 2>&1 || { tail -5 $(BENCH_ONES_DIR)/compile.log; exit 1; }
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  > $(BENCH_ONES_DIR)/runs.txt
+	xargs -d '\n' -P $(BENCH_ONES_JOBS) -I{} sh -c 'name=$$(echo "$$1" | tr -d + | tr " " ,); \
+	  timeout $(BENCH_ONES_SECONDS) $(BENCH_ONES_DIR)/obj/bench +verilator+seed+1 +verilator+rand+reset+1 \
+	  $$1 $(BENCH_ONES_PLUSARGS) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_ONES_DIR)/runs/$$name.log 2>&1; \
+	  echo $$? > $(BENCH_ONES_DIR)/runs/$$name.rc' sh {} < $(BENCH_ONES_DIR)/runs.txt
+	@passed=0; total=0; failures=(); \
+	while read -r run; do \
+	  name=$$(echo "$$run" | tr -d + | tr ' ' ,); total=$$((total + 1)); \
+	  log=$(BENCH_ONES_DIR)/runs/$$name.log; code=$$(cat $(BENCH_ONES_DIR)/runs/$$name.rc 2>/dev/null || echo none); \
+	  if [[ -f $$log && $$code == 0 ]] && grep -qx 'BENCH PASS' $$log \
+	    && ! grep -qE '^(ERROR|BENCH FAIL)|%Error|%Fatal|Assertion failed' $$log; then \
+	    passed=$$((passed + 1)); continue; fi; \
+	  if [[ ! -f $$log ]]; then why="no log"; \
+	  elif [[ $$code == 124 ]]; then why="no verdict after $(BENCH_ONES_SECONDS) s"; \
+	  else why=$$(grep -m1 -E '^ERROR|%Error|%Fatal|BENCH FAIL' $$log || echo "no BENCH PASS, exit $$code"); fi; \
+	  failures+=("$$name: $${why:0:200}"); \
+	done < $(BENCH_ONES_DIR)/runs.txt; \
+	echo "bench-ones: $$passed of $$total runs passed from all ones, with assertions ($(RTL_DIR), logs in $(BENCH_ONES_DIR)/runs)"; \
+	for line in "$${failures[@]}"; do echo "$$line"; done; \
+	(( total > 0 && passed == total ))

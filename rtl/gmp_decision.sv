@@ -370,9 +370,20 @@ module gmp_decision #(
     end
   end
 
+  // The checks wait for the first reset. The reset synchroniser can power up
+  // released, so the first edges see registers at their power-up values. Only
+  // the checks read this flag, so synthesis drops it with its start value.
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   // the level stays below 15,200 and both sums follow the Cm in force
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_applied && !reset) begin
       for (int c = 0; c < CONTEXTS; c++) begin
         assert (twice[c] - once[c] == 16'(cm[c]) && once[c] - 16'(cm[c]) < PERIOD);
         assert (cm_less[c] == 16'(cm[c]) - PERIOD);
@@ -384,7 +395,7 @@ module gmp_decision #(
   // frame takes. Where the OMFI stepped by one after a whole frame, the
   // reload must equal what the round adds reached.
   always_ff @(posedge clk) begin
-    if (!reset && stage_frame_start && !stage_frame_restart) begin
+    if (reset_applied && !reset && stage_frame_start && !stage_frame_restart) begin
       assert (!prepare_busy && prepare_omfi == jc_omfi);
       if (stage_omfi_step && !stage_multiframe_start) begin
         for (int c = 0; c < CONTEXTS; c++) begin

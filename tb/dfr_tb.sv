@@ -1767,6 +1767,9 @@ module dfr_tb;
 
     note("reset, then the eb_overflow table");
     test_eb_overflow();
+
+    note("reset, then seven one-slot contexts added beside one on 73 slots");
+    test_activation_searches();
   endtask
 
   task automatic test_apb_reset();
@@ -1890,6 +1893,68 @@ module dfr_tb;
     summary();
   endtask
 
+  // Context 0 carries an ODUflex on slots CONTEXTS to 80 and writes through
+  // the four-word granules of slots 65 to 80 when an activation adds a
+  // one-slot context on each of slots 1 to CONTEXTS - 1. Each new context
+  // needs a first-slot search and (CONTEXTS + 6) / 4 next-slot searches from
+  // the one shared search, so context 0 waits behind them for its next
+  // slots. At CONTEXTS = 8 it writes 866.9 words a frame into a ring of 349,
+  // and six frames after its first data it is two words into slot 72, with
+  // 34 words of four-word granules ahead.
+  task automatic test_activation_searches();
+    int lists[CONTEXTS][$];
+    int frame, data_from, switch_at;
+    int frames_to_switch = 6;
+    watchdog_limit = cycle + 40_000;
+    pclk_ns = PCLK_FAST_NS;
+    fresh_models();
+    common_start_direct(0);
+    for (int s = CONTEXTS; s <= 80; s++) lists[0].push_back(s);
+    void'(add_context(0, 0, 15200, lists[0], $sformatf("ODUflex GFP on slots %0d to 80", CONTEXTS)));
+    bring_up(frame);
+    data_from = next_boundary(frame);
+    switch_at = force_boundary(data_from + frames_to_switch - 3);
+    check(switch_at == data_from + frames_to_switch, $sformatf("activation forced at frame %0d", switch_at));
+    wait_locked(switch_at - 1);
+
+    // the new contexts' JC frames are the first of the multiframe, and the
+    // OMFI values that end it early go out with the last three of them
+    for (int c = 1; c < CONTEXTS; c++) begin
+      tributary trib;
+      lists[c].push_back(c);
+      trib = add_context(c, 1, 15200 - 50 * c, lists[c], "CBR on one slot");
+      trib.start_mf = otu.mf(switch_at) + 1;
+      apb_write('h100 + 4 * (c - 1), 32'h80 | c);
+      apb_write('h300 + 4 * c, 1);
+    end
+    otu.jump(switch_at + CONTEXTS - 4, 77);
+    check(current_frame() < switch_at && current_frame() > data_from, "new table written outside its multiframe");
+    apb_write('h008, 1);
+    note($sformatf("%0d one-slot contexts added at frame %0d, context 0 delivering from frame %0d", CONTEXTS - 1,
+                   switch_at, data_from));
+    wait_frame(switch_at + 1);
+    confirm_activation();
+    check_context_status(0, 1);
+
+    // every new context delivers once its Cm is in force
+    begin
+      bit waiting;
+      do begin
+        waiting = 0;
+        for (int c = 1; c < CONTEXTS; c++) if (checkers[c].locks == 0) waiting = 1;
+        if (waiting) idle(200);
+      end while (waiting && current_frame() < switch_at + CONTEXTS + 2);
+    end
+    for (int c = 1; c < CONTEXTS; c++)
+      check(checkers[c].locks == 1, $sformatf("one-slot context %0d delivered nothing", c));
+    check(checkers[0].locks == 1 && checkers[0].error_eops == 0,
+          $sformatf("context 0: %0d locks, %0d packets cut", checkers[0].locks, checkers[0].error_eops));
+    check_context_status(0, 1);
+    stop_and_drain();
+    final_checks();
+    summary();
+  endtask
+
   function automatic string slot_text(int slot_list[$]);
     string text = "";
     foreach (slot_list[i]) text = {text, $sformatf(" %0d", slot_list[i])};
@@ -1984,6 +2049,7 @@ module dfr_tb;
       "review": test_review();
       "eb_overflow": test_eb_overflow();
       "eb_tables": test_eb_tables();
+      "activation_searches": test_activation_searches();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (debug_egress != 0) dump_packets();

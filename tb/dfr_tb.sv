@@ -146,10 +146,15 @@ module dfr_tb;
     end
   end
 
+  // a failed run ends through $fatal, so that the simulation exits with a nonzero status
   function automatic void finish_run();
-    if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL (%0d errors)", errors);
-    $finish;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+      $fatal(1, "%0d errors", errors);
+    end
   endfunction
 
   // model

@@ -382,10 +382,39 @@ package dfr_model_pkg;
       return omfi(frame);
     endfunction
 
+    // frames cut short, which the receiver neither counts nor compares
+    bit cut_frames[int];
+
     function int disagreements(int first, int last);
       int count = 0;
-      for (int f = first + 3; f <= last; f++) if (sent_omfi(f) != omfi(f)) count++;
+      for (int f = first + 3; f <= last; f++) if (!cut_frames.exists(f) && sent_omfi(f) != omfi(f)) count++;
       return count;
+    endfunction
+
+    // The receiver keeps the OMFI of a frame cut short for the next frame,
+    // while the transmitter's OMFI goes on counting. The next three frames
+    // therefore disagree with the kept value, which then follows them. The
+    // tributary bytes of the words never received are sent again in the next
+    // frame, which only a CBR tributary allows. Returns the number of bytes
+    // that are lost for good, or -1 where a later OMFI jump is already set.
+    function int cut(int number, int words);
+      otu_frame frame = frames[number];
+      int lost[MAX_CONTEXTS];
+      int unrecoverable = 0;
+      if (segment_start.size() > 0 && segment_start[segment_start.size() - 1] > number) return -1;
+      foreach (lost[c]) lost[c] = 0;
+      for (int i = 16 * words; i < OTU_BYTES; i++) if (frame.owner[i] >= 0) lost[frame.owner[i]]++;
+      foreach (tribs[c]) begin
+        if (tribs[c] == null || lost[c] == 0) continue;
+        if (tribs[c].cbr) tribs[c].cbr_index -= longint'(lost[c]);
+        else unrecoverable += lost[c];
+      end
+      segment_start.push_back(number + 1);
+      segment_omfi.push_back(omfi(number));
+      segment_mf.push_back(mf(number));
+      cut_frames[number] = 1;
+      jump(number + 1, (sent_omfi(number) + 1) % 80);
+      return unrecoverable;
     endfunction
 
     function int frame_of(int multiframe, int value, int from);

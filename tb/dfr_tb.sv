@@ -181,6 +181,8 @@ module dfr_tb;
   int rx_words_in_frame = -1;
   longint rx_reset_release = 0;
   int last_full_frame = -1;
+  int cut_frame = -1;
+  int cut_word = 0;
 
   // loopback of fec_tx into fec_rx
   logic [129:0] loop_line[LOOP_LATENCY] = '{default: '0};
@@ -316,6 +318,15 @@ module dfr_tb;
     if (feed_on && rx_word == stop_word) begin
       feed_on = 0;
       stop_word = -1;
+    end
+    // a frame cut short goes on with word 0 of the next frame
+    if (feed_mode == 1 && feed_on && rx_frame == cut_frame && rx_word == cut_word) begin
+      int lost;
+      lost = otu.cut(rx_frame, rx_word);
+      if (lost != 0) fail($sformatf("frame %0d cut short with no model of its lost bytes (%0d)", rx_frame, lost));
+      rx_frame++;
+      rx_word = 0;
+      cut_frame = -1;
     end
     // Where follow_gaps is set, fec_rx idles for a cycle ahead of each frame
     // whose kept OMFI is taken from the received values, since a gap there
@@ -1209,6 +1220,27 @@ module dfr_tb;
       check(count_after == count_before + 1, $sformatf("OMFI_ERROR_COUNT went from %0d to %0d over one corrupted OMFI", count_before, count_after));
     end
     frame = next_boundary(frame);
+
+    // frame 1 of the multiframe is cut short in row 2, and the next frame
+    // repeats its OMFI until the flywheel follows the received values again
+    begin
+      int unsigned count_before, count_after, data;
+      cut_frame = frame + 1;
+      cut_word = 400;
+      wait_frame(frame + 1);
+      apb_read('h708, count_before);
+      wait_frame(frame + 2);
+      apb_read('h004, data);
+      check(!data[21], $sformatf("STATUS %08h shows the frame count running after a frame cut short", data));
+      wait_frame(frame + 3);
+      apb_read('h004, data);
+      check(data[21], $sformatf("STATUS %08h shows the frame count stopped after a full frame", data));
+      wait_frame(frame + 5);
+      apb_read('h708, count_after);
+      check(count_after == count_before + 3,
+            $sformatf("OMFI_ERROR_COUNT went from %0d to %0d over a frame cut short", count_before, count_after));
+      wait_frame(frame + 6);
+    end
     wait_frame(frame + 3);
     for (int c = 0; c < CONTEXTS; c++) check_context_status(c, 0);
     check(checkers[0].words >= 2 && checkers[0].locks == 1, "Cm 1 context: its single word was not delivered");

@@ -104,8 +104,9 @@ Word w of a frame holds bytes 16w to 16w+15 of the frame in row order. Columns
 The decoder returns corrected words on ``fec_rx`` in the same format, with any
 fixed latency and with gaps (``fec_rx_valid`` low) anywhere. The frame position
 on the receive side comes from ``fec_rx_sof`` alone. A word with ``fec_rx_sof``
-always restarts the count at word 0. A frame that ends before 1,020 words is
-discarded.
+always restarts the count at word 0. A frame cut short in this way, before its
+1,020th word, does not count in ``FRAME_COUNT`` and its JC and OMFI bytes are not
+used, but the slot bytes that arrived before the cut are demapped as usual.
 
 Demapping
 ---------
@@ -126,7 +127,11 @@ follows the received OMFI only when the received value has counted up correctly
 in three consecutive frames and disagreed with the kept value in each of them.
 A single corrupted OMFI therefore changes nothing and counts in
 ``OMFI_ERROR_COUNT``. From reset the first three consecutive, counting received
-values set the kept OMFI.
+values set the kept OMFI. The kept OMFI steps only at the end of a full frame,
+so the frame that follows a frame cut short takes the same OMFI, and its GMP
+rounds start again from the first round of that OMFI. A received OMFI that went on counting
+across the cut disagrees with the kept value in the next three frames, which
+count in ``OMFI_ERROR_COUNT``, and the kept OMFI then follows it.
 
 A context is a set of slots from the active slot table. Its GMP round j of the
 multiframe is j = 190 x OMFI + (round in frame) + 1, from 1 to 15,200, and the

@@ -205,6 +205,7 @@ package dfr_model_pkg;
 
   class odu_source;
     longint position = 0;
+    longint first_position = 0;
     gfp_source gfp;
     longint fas_lost_from = -1;
     int fas_lost_frames = 0;
@@ -213,6 +214,7 @@ package dfr_model_pkg;
       int offset_in_frame, row, col;
       gfp = stream;
       position = start;
+      first_position = start;
       offset_in_frame = int'(start % longint'(ODU_BYTES));
       row = offset_in_frame / ODU_ROW;
       col = offset_in_frame % ODU_ROW;
@@ -238,6 +240,12 @@ package dfr_model_pkg;
     // gfp index of the first payload byte of the frame after the given one
     function longint frame_payload_start(longint frame);
       return frame * 4 * GFP_ROW;
+    endfunction
+
+    // index in the tributary's byte stream of a byte of the gfp stream
+    function longint stream_index(longint gfp_index);
+      longint row = gfp_index / GFP_ROW;
+      return (row / 4) * ODU_BYTES + (row % 4) * ODU_ROW + 16 + gfp_index % GFP_ROW - first_position;
     endfunction
   endclass
 
@@ -308,6 +316,11 @@ package dfr_model_pkg;
 
     function longint progress();
       return cbr ? cbr_index : gfp.position;
+    endfunction
+
+    // bytes of the tributary's own stream sent so far, odu overhead included
+    function longint sent();
+      return cbr ? cbr_index : odu.position - odu.first_position;
     endfunction
   endclass
 
@@ -452,7 +465,7 @@ package dfr_model_pkg;
       foreach (tribs[c]) begin
         if (tribs[c] != null) begin
           tribs[c].begin_mf(frame_mf);
-          frame.first_index[c] = tribs[c].progress();
+          frame.first_index[c] = tribs[c].sent();
           cm[c] = tribs[c].cm_for(frame_mf);
           if (tribs[c].highest_slot() == frame_omfi + 1 && tribs[c].slots.size() > 0) jc_owner = c;
         end
@@ -662,6 +675,7 @@ package dfr_model_pkg;
     longint unsigned cbr_recent = 0;
     int cbr_fas = 0;
     bit retyped = 0;
+    bit flushed = 0;
     int retyped_words = 0;
     string last_failure = "";
 
@@ -909,6 +923,7 @@ package dfr_model_pkg;
     // flush of this context: the open packet may end with an error, then a fresh lock
     function void flush(int min_mf);
       disrupt = 1;
+      flushed = 1;
       cbr_min_mf = min_mf;
       if (trib.cbr) first_error_required = 1;
     endfunction

@@ -187,6 +187,7 @@ module dfr_tb;
   // loopback of fec_tx into fec_rx
   logic [129:0] loop_line[LOOP_LATENCY] = '{default: '0};
   int loop_frame[LOOP_LATENCY] = '{default: -1};
+  int loop_word[LOOP_LATENCY] = '{default: -1};
 
   int lane_phase[4] = '{default: 0};
   bit lanes_on = 0;
@@ -303,16 +304,22 @@ module dfr_tb;
     if (feed_mode == 2) begin
       logic [129:0] head = loop_line[LOOP_LATENCY - 1];
       int head_frame = loop_frame[LOOP_LATENCY - 1];
+      int head_word = loop_word[LOOP_LATENCY - 1];
       for (int i = LOOP_LATENCY - 1; i > 0; i--) begin
         loop_line[i] = loop_line[i - 1];
         loop_frame[i] = loop_frame[i - 1];
+        loop_word[i] = loop_word[i - 1];
       end
       loop_line[0] = {fec_tx_valid, fec_tx_sof, fec_tx_data};
       loop_frame[0] = fec_frame;
+      loop_word[0] = fec_word - 1;
       fec_rx_valid <= head[129];
       fec_rx_sof <= head[128];
       fec_rx_data <= head[127:0];
-      if (head[129] && rx_counts_now()) count_rx_word(head[128], head_frame);
+      if (head[129] && rx_counts_now()) begin
+        count_rx_word(head[128], head_frame);
+        if (!fec_disrupt) note_appends(head_frame, head_word);
+      end
       return;
     end
     if (feed_on && rx_word == stop_word) begin
@@ -465,14 +472,21 @@ module dfr_tb;
                         egress_cbr))
         fail($sformatf("egress context %0d: %s", egress_context, tracker.last_failure));
       else if (egress_cbr && !tracker.retyped) check_latency(int'(egress_context), tracker.cbr_word_start);
+      else if (!egress_cbr && !egress_error && tracker.locked && !tracker.flushed)
+        check_latency(int'(egress_context), otu.tribs[int'(egress_context)].odu.stream_index(16 * tracker.last_word));
     end
   endfunction
 
-  // Latency of cbr words through the elastic buffer, from the edge that
-  // appends a word's last byte to the edge that takes it from the egress. The
-  // write side's bound is derived in the specification, and the read side adds
-  // its 12-stage pipeline and up to two rounds of its round robin.
-  localparam int EB_WRITE_BOUND = 250;
+  // Latency of words through the elastic buffer, from the edge that appends
+  // a word's last byte to the edge that takes it from the egress. The write
+  // side's bound is derived in the specification: 237 payload words of a row,
+  // then the bank empties in max(B, K + 3) cycles with B = 15K/16 + 1, and 2
+  // cycles to the commit. The read side adds its 12-stage pipeline and up to
+  // two rounds of its round robin. A gfp word is timed from the elastic-buffer
+  // word that holds its last byte, since the LO framer's output word ends in
+  // the word it reads.
+  localparam int EB_BANK_WORDS = 15 * CONTEXTS / 16 + 1;
+  localparam int EB_WRITE_BOUND = 237 + (EB_BANK_WORDS > CONTEXTS + 3 ? EB_BANK_WORDS : CONTEXTS + 3) + 2;
   localparam int EB_READ_BOUND = 12 + 2 * CONTEXTS;
 
   bit latency_checked = 1;
@@ -480,11 +494,14 @@ module dfr_tb;
   longint appended_end[CONTEXTS][$];
   longint appended_at[CONTEXTS][$];
   int latency_worst = 0;
+  int latency_words = 0;
 
   // the word sampled at the next edge has its bytes appended four edges later
   function automatic void note_appends(int frame, int word);
-    otu_frame source = otu.frames[frame];
+    otu_frame source;
     int count[CONTEXTS] = '{default: 0};
+    if (!otu.frames.exists(frame) || word < 0 || word >= OTU_WORDS) return;
+    source = otu.frames[frame];
     for (int i = 0; i < 16; i++) begin
       int c = int'(source.owner[16 * word + i]);
       if (c >= 0 && c < CONTEXTS) count[c]++;
@@ -493,7 +510,7 @@ module dfr_tb;
       if (word == 0) feed_index[c] = source.first_index[c];
       if (count[c] == 0) continue;
       feed_index[c] += count[c];
-      if (!latency_checked || otu.tribs[c] == null || !otu.tribs[c].cbr) continue;
+      if (otu.tribs[c] == null || (!otu.tribs[c].cbr && checkers[c].flushed)) continue;
       appended_end[c].push_back(feed_index[c]);
       appended_at[c].push_back(cycle + 5);
     end
@@ -505,11 +522,12 @@ module dfr_tb;
       void'(appended_end[c].pop_front());
       void'(appended_at[c].pop_front());
     end
-    if (!latency_checked || feed_mode != 1 || appended_end[c].size() == 0) return;
+    if (!latency_checked || appended_end[c].size() == 0) return;
     latency = int'(cycle + 1 - appended_at[c][0]);
+    latency_words++;
     if (latency > latency_worst) latency_worst = latency;
     if (latency > EB_WRITE_BOUND + EB_READ_BOUND)
-      fail($sformatf("context %0d: cbr word at byte %0d left %0d cycles after its last byte was appended", c, start,
+      fail($sformatf("context %0d: word at byte %0d left %0d cycles after its last byte was appended", c, start,
                      latency));
   endfunction
 
@@ -927,8 +945,11 @@ module dfr_tb;
   endfunction
 
   function automatic void summary();
-    if (latency_worst > 0) note($sformatf("cbr words left the egress at most %0d cycles after their last byte was appended",
-                                          latency_worst));
+    if (latency_checked) begin
+      check(latency_words > 0, "no egress word was timed through the elastic buffer");
+      note($sformatf("%0d words left the egress at most %0d cycles after their last byte was appended (bound %0d)",
+                     latency_words, latency_worst, EB_WRITE_BOUND + EB_READ_BOUND));
+    end
     for (int c = 0; c < CONTEXTS; c++) begin
       if (!checkers[c].active && checkers[c].words == 0) continue;
       note($sformatf("context %0d %s: %0d words, %0d packets, %0d cut, %0d locks, %0d skipped before lock",
@@ -1157,11 +1178,32 @@ module dfr_tb;
       wait_frame(resumed + 5);
       check(fec_frames_checked >= checked + 3, "fec_tx not checked after realignment");
     end
+
+    // a cbr context on slot 1 once the kept OMFI follows again, so that words
+    // are timed through the elastic buffer with fec_rx looped from fec_tx
+    begin
+      int slot_list[$] = '{1};
+      int boundary;
+      void'(add_context(0, 1, 15000, slot_list, "CBR on slot 1"));
+      apb_write('h100, 32'h80);
+      apb_write('h300, 1);
+      apb_write('h008, 1);
+      boundary = boundary_after(current_frame());
+      otu.tribs[0].start_mf = otu.mf(boundary) + 1;
+      otu.jump(boundary + 1, 77);
+      wait_frame(boundary + 1);
+      confirm_activation();
+      wait_frame(boundary + 4);
+      while (checkers[0].words < 4 && current_frame() < boundary + 6) idle(200);
+      check(checkers[0].words >= 4, $sformatf("context on slot 1 delivered %0d words after the realignment",
+                                              checkers[0].words));
+    end
     stop_and_drain();
     expect_register('h700, 1, "LANE_LOSS_COUNT");
     expect_register('h70C, 1, "DESKEW_ERROR_COUNT");
     expect_register('h704, full_frames, "FRAME_COUNT");
     note($sformatf("%0d fec_tx frames checked, %0d short", fec_frames_checked, fec_short_frames));
+    summary();
   endtask
 
   task automatic test_gmp();
@@ -1459,6 +1501,8 @@ module dfr_tb;
     frame = next_boundary(frame);
     wait_locked(frame + 10);
     note("egress_ready stalls of 1 to 20 cycles");
+    // the write-wait bound holds only while egress_ready is high, so words are
+    // not timed from the first stall until every context has locked again
     latency_checked = 0;
     ready_mode = 1;
     wait_frame(current_frame() + 2);
@@ -1493,6 +1537,7 @@ module dfr_tb;
       for (int c = 0; c < CONTEXTS; c++)
         check(checkers[c].locks > locks[c], $sformatf("context %0d did not recover after the overflow", c));
     end
+    latency_checked = 1;
     wait_frame(current_frame() + 1);
     stop_and_drain();
     final_checks();
@@ -1902,6 +1947,7 @@ module dfr_tb;
       appended_at[c].delete();
     end
     latency_worst = 0;
+    latency_words = 0;
   endfunction
 
   // A slot table on which the earlier bank arbitration overflowed a ring with

@@ -1175,28 +1175,30 @@ module dfr_tb;
       note($sformatf("realigned at frame %0d", resumed));
       wait_frame(resumed + 2);
       fec_disrupt = 0;
+
+      // a cbr context on slot 1 once the kept OMFI follows the received one
+      // again, so that words are timed through the elastic buffer with fec_rx
+      // looped from fec_tx
+      begin
+        int slot_list[$] = '{1};
+        int boundary;
+        void'(add_context(0, 1, 15000, slot_list, "CBR on slot 1"));
+        apb_write('h100, 32'h80);
+        apb_write('h300, 1);
+        wait_frame(resumed + 3);
+        apb_write('h008, 1);
+        boundary = boundary_after(current_frame());
+        otu.tribs[0].start_mf = otu.mf(boundary) + 1;
+        otu.jump(boundary + 1, 77);
+        wait_frame(boundary + 1);
+        confirm_activation();
+        wait_frame(boundary + 4);
+        while (checkers[0].words < 4 && current_frame() < boundary + 6) idle(200);
+        check(checkers[0].words >= 4, $sformatf("context on slot 1 delivered %0d words after the realignment",
+                                                checkers[0].words));
+      end
       wait_frame(resumed + 5);
       check(fec_frames_checked >= checked + 3, "fec_tx not checked after realignment");
-    end
-
-    // a cbr context on slot 1 once the kept OMFI follows again, so that words
-    // are timed through the elastic buffer with fec_rx looped from fec_tx
-    begin
-      int slot_list[$] = '{1};
-      int boundary;
-      void'(add_context(0, 1, 15000, slot_list, "CBR on slot 1"));
-      apb_write('h100, 32'h80);
-      apb_write('h300, 1);
-      apb_write('h008, 1);
-      boundary = boundary_after(current_frame());
-      otu.tribs[0].start_mf = otu.mf(boundary) + 1;
-      otu.jump(boundary + 1, 77);
-      wait_frame(boundary + 1);
-      confirm_activation();
-      wait_frame(boundary + 4);
-      while (checkers[0].words < 4 && current_frame() < boundary + 6) idle(200);
-      check(checkers[0].words >= 4, $sformatf("context on slot 1 delivered %0d words after the realignment",
-                                              checkers[0].words));
     end
     stop_and_drain();
     expect_register('h700, 1, "LANE_LOSS_COUNT");

@@ -205,6 +205,7 @@ package dfr_model_pkg;
 
   class odu_source;
     longint position = 0;
+    longint first_position = 0;
     gfp_source gfp;
     longint fas_lost_from = -1;
     int fas_lost_frames = 0;
@@ -213,6 +214,7 @@ package dfr_model_pkg;
       int offset_in_frame, row, col;
       gfp = stream;
       position = start;
+      first_position = start;
       offset_in_frame = int'(start % longint'(ODU_BYTES));
       row = offset_in_frame / ODU_ROW;
       col = offset_in_frame % ODU_ROW;
@@ -238,6 +240,12 @@ package dfr_model_pkg;
     // gfp index of the first payload byte of the frame after the given one
     function longint frame_payload_start(longint frame);
       return frame * 4 * GFP_ROW;
+    endfunction
+
+    // index in the tributary's byte stream of a byte of the gfp stream
+    function longint stream_index(longint gfp_index);
+      longint row = gfp_index / GFP_ROW;
+      return (row / 4) * ODU_BYTES + (row % 4) * ODU_ROW + 16 + gfp_index % GFP_ROW - first_position;
     endfunction
   endclass
 
@@ -308,6 +316,11 @@ package dfr_model_pkg;
 
     function longint progress();
       return cbr ? cbr_index : gfp.position;
+    endfunction
+
+    // bytes of the tributary's own stream sent so far, odu overhead included
+    function longint sent();
+      return cbr ? cbr_index : odu.position - odu.first_position;
     endfunction
   endclass
 
@@ -382,10 +395,39 @@ package dfr_model_pkg;
       return omfi(frame);
     endfunction
 
+    // frames cut short, which the receiver neither counts nor compares
+    bit cut_frames[int];
+
     function int disagreements(int first, int last);
       int count = 0;
-      for (int f = first + 3; f <= last; f++) if (sent_omfi(f) != omfi(f)) count++;
+      for (int f = first + 3; f <= last; f++) if (!cut_frames.exists(f) && sent_omfi(f) != omfi(f)) count++;
       return count;
+    endfunction
+
+    // The receiver keeps the OMFI of a frame cut short for the next frame,
+    // while the transmitter's OMFI goes on counting. The next three frames
+    // therefore disagree with the kept value, which then follows them. The
+    // tributary bytes of the words never received are sent again in the next
+    // frame, which only a CBR tributary allows. Returns the number of bytes
+    // that are lost for good, or -1 where a later OMFI jump is already set.
+    function int cut(int number, int words);
+      otu_frame frame = frames[number];
+      int lost[MAX_CONTEXTS];
+      int unrecoverable = 0;
+      if (segment_start.size() > 0 && segment_start[segment_start.size() - 1] > number) return -1;
+      foreach (lost[c]) lost[c] = 0;
+      for (int i = 16 * words; i < OTU_BYTES; i++) if (frame.owner[i] >= 0) lost[frame.owner[i]]++;
+      foreach (tribs[c]) begin
+        if (tribs[c] == null || lost[c] == 0) continue;
+        if (tribs[c].cbr) tribs[c].cbr_index -= longint'(lost[c]);
+        else unrecoverable += lost[c];
+      end
+      segment_start.push_back(number + 1);
+      segment_omfi.push_back(omfi(number));
+      segment_mf.push_back(mf(number));
+      cut_frames[number] = 1;
+      jump(number + 1, (sent_omfi(number) + 1) % 80);
+      return unrecoverable;
     endfunction
 
     function int frame_of(int multiframe, int value, int from);
@@ -423,7 +465,7 @@ package dfr_model_pkg;
       foreach (tribs[c]) begin
         if (tribs[c] != null) begin
           tribs[c].begin_mf(frame_mf);
-          frame.first_index[c] = tribs[c].progress();
+          frame.first_index[c] = tribs[c].sent();
           cm[c] = tribs[c].cm_for(frame_mf);
           if (tribs[c].highest_slot() == frame_omfi + 1 && tribs[c].slots.size() > 0) jc_owner = c;
         end
@@ -633,6 +675,7 @@ package dfr_model_pkg;
     longint unsigned cbr_recent = 0;
     int cbr_fas = 0;
     bit retyped = 0;
+    bit flushed = 0;
     int retyped_words = 0;
     string last_failure = "";
 
@@ -880,6 +923,7 @@ package dfr_model_pkg;
     // flush of this context: the open packet may end with an error, then a fresh lock
     function void flush(int min_mf);
       disrupt = 1;
+      flushed = 1;
       cbr_min_mf = min_mf;
       if (trib.cbr) first_error_required = 1;
     endfunction

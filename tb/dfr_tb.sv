@@ -146,10 +146,15 @@ module dfr_tb;
     end
   end
 
+  // a failed run ends through $fatal, so that the simulation exits with a nonzero status
   function automatic void finish_run();
-    if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL (%0d errors)", errors);
-    $finish;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+      $fatal(1, "%0d errors", errors);
+    end
   endfunction
 
   // model
@@ -176,10 +181,13 @@ module dfr_tb;
   int rx_words_in_frame = -1;
   longint rx_reset_release = 0;
   int last_full_frame = -1;
+  int cut_frame = -1;
+  int cut_word = 0;
 
   // loopback of fec_tx into fec_rx
   logic [129:0] loop_line[LOOP_LATENCY] = '{default: '0};
   int loop_frame[LOOP_LATENCY] = '{default: -1};
+  int loop_word[LOOP_LATENCY] = '{default: -1};
 
   int lane_phase[4] = '{default: 0};
   bit lanes_on = 0;
@@ -296,21 +304,36 @@ module dfr_tb;
     if (feed_mode == 2) begin
       logic [129:0] head = loop_line[LOOP_LATENCY - 1];
       int head_frame = loop_frame[LOOP_LATENCY - 1];
+      int head_word = loop_word[LOOP_LATENCY - 1];
       for (int i = LOOP_LATENCY - 1; i > 0; i--) begin
         loop_line[i] = loop_line[i - 1];
         loop_frame[i] = loop_frame[i - 1];
+        loop_word[i] = loop_word[i - 1];
       end
       loop_line[0] = {fec_tx_valid, fec_tx_sof, fec_tx_data};
       loop_frame[0] = fec_frame;
+      loop_word[0] = fec_word - 1;
       fec_rx_valid <= head[129];
       fec_rx_sof <= head[128];
       fec_rx_data <= head[127:0];
-      if (head[129] && rx_counts_now()) count_rx_word(head[128], head_frame);
+      if (head[129] && rx_counts_now()) begin
+        count_rx_word(head[128], head_frame);
+        if (!fec_disrupt) note_appends(head_frame, head_word);
+      end
       return;
     end
     if (feed_on && rx_word == stop_word) begin
       feed_on = 0;
       stop_word = -1;
+    end
+    // a frame cut short goes on with word 0 of the next frame
+    if (feed_mode == 1 && feed_on && rx_frame == cut_frame && rx_word == cut_word) begin
+      int lost;
+      lost = otu.cut(rx_frame, rx_word);
+      if (lost != 0) fail($sformatf("frame %0d cut short with no model of its lost bytes (%0d)", rx_frame, lost));
+      rx_frame++;
+      rx_word = 0;
+      cut_frame = -1;
     end
     // Where follow_gaps is set, fec_rx idles for a cycle ahead of each frame
     // whose kept OMFI is taken from the received values, since a gap there
@@ -449,14 +472,21 @@ module dfr_tb;
                         egress_cbr))
         fail($sformatf("egress context %0d: %s", egress_context, tracker.last_failure));
       else if (egress_cbr && !tracker.retyped) check_latency(int'(egress_context), tracker.cbr_word_start);
+      else if (!egress_cbr && !egress_error && tracker.locked && !tracker.flushed)
+        check_latency(int'(egress_context), otu.tribs[int'(egress_context)].odu.stream_index(16 * tracker.last_word));
     end
   endfunction
 
-  // Latency of cbr words through the elastic buffer, from the edge that
-  // appends a word's last byte to the edge that takes it from the egress. The
-  // write side's bound is derived in the specification, and the read side adds
-  // its 12-stage pipeline and up to two rounds of its round robin.
-  localparam int EB_WRITE_BOUND = 250;
+  // Latency of words through the elastic buffer, from the edge that appends
+  // a word's last byte to the edge that takes it from the egress. The write
+  // side's bound is derived in the specification: 237 payload words of a row,
+  // then the bank empties in max(B, K + 3) cycles with B = 15K/16 + 1, and 2
+  // cycles to the commit. The read side adds its 12-stage pipeline and up to
+  // two rounds of its round robin. A gfp word is timed from the elastic-buffer
+  // word that holds its last byte, since the LO framer's output word ends in
+  // the word it reads.
+  localparam int EB_BANK_WORDS = 15 * CONTEXTS / 16 + 1;
+  localparam int EB_WRITE_BOUND = 237 + (EB_BANK_WORDS > CONTEXTS + 3 ? EB_BANK_WORDS : CONTEXTS + 3) + 2;
   localparam int EB_READ_BOUND = 12 + 2 * CONTEXTS;
 
   bit latency_checked = 1;
@@ -464,11 +494,14 @@ module dfr_tb;
   longint appended_end[CONTEXTS][$];
   longint appended_at[CONTEXTS][$];
   int latency_worst = 0;
+  int latency_words = 0;
 
   // the word sampled at the next edge has its bytes appended four edges later
   function automatic void note_appends(int frame, int word);
-    otu_frame source = otu.frames[frame];
+    otu_frame source;
     int count[CONTEXTS] = '{default: 0};
+    if (!otu.frames.exists(frame) || word < 0 || word >= OTU_WORDS) return;
+    source = otu.frames[frame];
     for (int i = 0; i < 16; i++) begin
       int c = int'(source.owner[16 * word + i]);
       if (c >= 0 && c < CONTEXTS) count[c]++;
@@ -477,7 +510,7 @@ module dfr_tb;
       if (word == 0) feed_index[c] = source.first_index[c];
       if (count[c] == 0) continue;
       feed_index[c] += count[c];
-      if (!latency_checked || otu.tribs[c] == null || !otu.tribs[c].cbr) continue;
+      if (otu.tribs[c] == null || (!otu.tribs[c].cbr && checkers[c].flushed)) continue;
       appended_end[c].push_back(feed_index[c]);
       appended_at[c].push_back(cycle + 5);
     end
@@ -489,11 +522,12 @@ module dfr_tb;
       void'(appended_end[c].pop_front());
       void'(appended_at[c].pop_front());
     end
-    if (!latency_checked || feed_mode != 1 || appended_end[c].size() == 0) return;
+    if (!latency_checked || appended_end[c].size() == 0) return;
     latency = int'(cycle + 1 - appended_at[c][0]);
+    latency_words++;
     if (latency > latency_worst) latency_worst = latency;
     if (latency > EB_WRITE_BOUND + EB_READ_BOUND)
-      fail($sformatf("context %0d: cbr word at byte %0d left %0d cycles after its last byte was appended", c, start,
+      fail($sformatf("context %0d: word at byte %0d left %0d cycles after its last byte was appended", c, start,
                      latency));
   endfunction
 
@@ -911,8 +945,11 @@ module dfr_tb;
   endfunction
 
   function automatic void summary();
-    if (latency_worst > 0) note($sformatf("cbr words left the egress at most %0d cycles after their last byte was appended",
-                                          latency_worst));
+    if (latency_checked) begin
+      check(latency_words > 0, "no egress word was timed through the elastic buffer");
+      note($sformatf("%0d words left the egress at most %0d cycles after their last byte was appended (bound %0d)",
+                     latency_words, latency_worst, EB_WRITE_BOUND + EB_READ_BOUND));
+    end
     for (int c = 0; c < CONTEXTS; c++) begin
       if (!checkers[c].active && checkers[c].words == 0) continue;
       note($sformatf("context %0d %s: %0d words, %0d packets, %0d cut, %0d locks, %0d skipped before lock",
@@ -1147,6 +1184,28 @@ module dfr_tb;
       note($sformatf("realigned at frame %0d", resumed));
       wait_frame(resumed + 2);
       fec_disrupt = 0;
+
+      // a cbr context on slot 1 once the kept OMFI follows the received one
+      // again, so that words are timed through the elastic buffer with fec_rx
+      // looped from fec_tx
+      begin
+        int slot_list[$] = '{1};
+        int boundary;
+        void'(add_context(0, 1, 15000, slot_list, "CBR on slot 1"));
+        apb_write('h100, 32'h80);
+        apb_write('h300, 1);
+        wait_frame(resumed + 3);
+        apb_write('h008, 1);
+        boundary = boundary_after(current_frame());
+        otu.tribs[0].start_mf = otu.mf(boundary) + 1;
+        otu.jump(boundary + 1, 77);
+        wait_frame(boundary + 1);
+        confirm_activation();
+        wait_frame(boundary + 4);
+        while (checkers[0].words < 4 && current_frame() < boundary + 6) idle(200);
+        check(checkers[0].words >= 4, $sformatf("context on slot 1 delivered %0d words after the realignment",
+                                                checkers[0].words));
+      end
       wait_frame(resumed + 5);
       check(fec_frames_checked >= checked + 3, "fec_tx not checked after realignment");
     end
@@ -1155,6 +1214,7 @@ module dfr_tb;
     expect_register('h70C, 1, "DESKEW_ERROR_COUNT");
     expect_register('h704, full_frames, "FRAME_COUNT");
     note($sformatf("%0d fec_tx frames checked, %0d short", fec_frames_checked, fec_short_frames));
+    summary();
   endtask
 
   task automatic test_gmp();
@@ -1213,6 +1273,27 @@ module dfr_tb;
       check(count_after == count_before + 1, $sformatf("OMFI_ERROR_COUNT went from %0d to %0d over one corrupted OMFI", count_before, count_after));
     end
     frame = next_boundary(frame);
+
+    // frame 1 of the multiframe is cut short in row 2, and the next frame
+    // repeats its OMFI until the flywheel follows the received values again
+    begin
+      int unsigned count_before, count_after, data;
+      cut_frame = frame + 1;
+      cut_word = 400;
+      wait_frame(frame + 1);
+      apb_read('h708, count_before);
+      wait_frame(frame + 2);
+      apb_read('h004, data);
+      check(!data[21], $sformatf("STATUS %08h shows the frame count running after a frame cut short", data));
+      wait_frame(frame + 3);
+      apb_read('h004, data);
+      check(data[21], $sformatf("STATUS %08h shows the frame count stopped after a full frame", data));
+      wait_frame(frame + 5);
+      apb_read('h708, count_after);
+      check(count_after == count_before + 3,
+            $sformatf("OMFI_ERROR_COUNT went from %0d to %0d over a frame cut short", count_before, count_after));
+      wait_frame(frame + 6);
+    end
     wait_frame(frame + 3);
     for (int c = 0; c < CONTEXTS; c++) check_context_status(c, 0);
     check(checkers[0].words >= 2 && checkers[0].locks == 1, "Cm 1 context: its single word was not delivered");
@@ -1431,6 +1512,8 @@ module dfr_tb;
     frame = next_boundary(frame);
     wait_locked(frame + 10);
     note("egress_ready stalls of 1 to 20 cycles");
+    // the write-wait bound holds only while egress_ready is high, so words are
+    // not timed from the first stall until every context has locked again
     latency_checked = 0;
     ready_mode = 1;
     wait_frame(current_frame() + 2);
@@ -1465,6 +1548,7 @@ module dfr_tb;
       for (int c = 0; c < CONTEXTS; c++)
         check(checkers[c].locks > locks[c], $sformatf("context %0d did not recover after the overflow", c));
     end
+    latency_checked = 1;
     wait_frame(current_frame() + 1);
     stop_and_drain();
     final_checks();
@@ -1776,6 +1860,9 @@ module dfr_tb;
 
     note("reset, then the eb_overflow table");
     test_eb_overflow();
+
+    note("reset, then seven one-slot contexts added beside one on 73 slots");
+    test_activation_searches();
   endtask
 
   task automatic test_apb_reset();
@@ -1871,6 +1958,7 @@ module dfr_tb;
       appended_at[c].delete();
     end
     latency_worst = 0;
+    latency_words = 0;
   endfunction
 
   // A slot table on which the earlier bank arbitration overflowed a ring with
@@ -1894,6 +1982,68 @@ module dfr_tb;
     bring_up(frame);
     wait_locked(next_boundary(frame) + 4);
     wait_frame(current_frame() + 10);
+    stop_and_drain();
+    final_checks();
+    summary();
+  endtask
+
+  // Context 0 carries an ODUflex on slots CONTEXTS to 80 and writes through
+  // the four-word granules of slots 65 to 80 when an activation adds a
+  // one-slot context on each of slots 1 to CONTEXTS - 1. Each new context
+  // needs a first-slot search and (CONTEXTS + 6) / 4 next-slot searches from
+  // the one shared search, so context 0 waits behind them for its next
+  // slots. At CONTEXTS = 8 it writes 866.9 words a frame into a ring of 349,
+  // and six frames after its first data it is two words into slot 72, with
+  // 34 words of four-word granules ahead.
+  task automatic test_activation_searches();
+    int lists[CONTEXTS][$];
+    int frame, data_from, switch_at;
+    int frames_to_switch = 6;
+    watchdog_limit = cycle + 40_000;
+    pclk_ns = PCLK_FAST_NS;
+    fresh_models();
+    common_start_direct(0);
+    for (int s = CONTEXTS; s <= 80; s++) lists[0].push_back(s);
+    void'(add_context(0, 0, 15200, lists[0], $sformatf("ODUflex GFP on slots %0d to 80", CONTEXTS)));
+    bring_up(frame);
+    data_from = next_boundary(frame);
+    switch_at = force_boundary(data_from + frames_to_switch - 3);
+    check(switch_at == data_from + frames_to_switch, $sformatf("activation forced at frame %0d", switch_at));
+    wait_locked(switch_at - 1);
+
+    // the new contexts' JC frames are the first of the multiframe, and the
+    // OMFI values that end it early go out with the last three of them
+    for (int c = 1; c < CONTEXTS; c++) begin
+      tributary trib;
+      lists[c].push_back(c);
+      trib = add_context(c, 1, 15200 - 50 * c, lists[c], "CBR on one slot");
+      trib.start_mf = otu.mf(switch_at) + 1;
+      apb_write('h100 + 4 * (c - 1), 32'h80 | c);
+      apb_write('h300 + 4 * c, 1);
+    end
+    otu.jump(switch_at + CONTEXTS - 4, 77);
+    check(current_frame() < switch_at && current_frame() > data_from, "new table written outside its multiframe");
+    apb_write('h008, 1);
+    note($sformatf("%0d one-slot contexts added at frame %0d, context 0 delivering from frame %0d", CONTEXTS - 1,
+                   switch_at, data_from));
+    wait_frame(switch_at + 1);
+    confirm_activation();
+    check_context_status(0, 1);
+
+    // every new context delivers once its Cm is in force
+    begin
+      bit waiting;
+      do begin
+        waiting = 0;
+        for (int c = 1; c < CONTEXTS; c++) if (checkers[c].locks == 0) waiting = 1;
+        if (waiting) idle(200);
+      end while (waiting && current_frame() < switch_at + CONTEXTS + 2);
+    end
+    for (int c = 1; c < CONTEXTS; c++)
+      check(checkers[c].locks == 1, $sformatf("one-slot context %0d delivered nothing", c));
+    check(checkers[0].locks == 1 && checkers[0].error_eops == 0,
+          $sformatf("context 0: %0d locks, %0d packets cut", checkers[0].locks, checkers[0].error_eops));
+    check_context_status(0, 1);
     stop_and_drain();
     final_checks();
     summary();
@@ -1993,6 +2143,7 @@ module dfr_tb;
       "review": test_review();
       "eb_overflow": test_eb_overflow();
       "eb_tables": test_eb_tables();
+      "activation_searches": test_activation_searches();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (debug_egress != 0) dump_packets();

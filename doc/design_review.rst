@@ -53,8 +53,8 @@ flow run that covers it. Runs are the testbench's ``+test=`` names.
        later macro write is bounded at 248 cycles of wait (specification,
        Elastic-buffer write), which the testbench checks end to end.
      - RTL assertions in every run (the append edge, and no context completing
-       a third word while two wait); the append-to-egress bound on every CBR
-       word in ``core_reset`` and ``apb_reset``; ``ring_order``
+       a third word while two wait); the append-to-egress bound, derived from
+       CONTEXTS, in every run while ``egress_ready`` is held high; ``ring_order``
    * - DR5
      - A toggle handshake loses step when one domain is reset alone: the core
        repeats the last access, an access started during the core's reset runs
@@ -261,3 +261,61 @@ flow run that covers it. Runs are the testbench's ``+test=`` names.
      - Each port's buffer is put at its pin after global placement and kept
        from removal and resizing.
      - ``make port-timing`` on layout run 32: within 0.61 ps
+
+Ten-context derivative
+----------------------
+
+The plan's derivative with CONTEXTS = 10 was reviewed in the same way, with
+cases worked through at K = 10 and, where they apply, at K = 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DV1
+     - Context 0 on slots K to 80 (Cm = 15,200) runs unchanged while one
+       activation adds a one-slot context on each of slots 1 to K - 1. Their
+       (K - 1)(1 + L) slot searches share one round robin with context 0,
+       which runs out of known slots in slots 65 to 80 and overflows its ring
+       about 34 cycles after the activation. The testbench's case failed at
+       K = 8 (``DROP_COUNT[0]`` read 1) and in a scratch build at K = 10.
+     - serious
+     - The search serves contexts with a Cm in force first, by round robin
+       among them. A context without one writes nothing before the next
+       multiframe.
+     - ``review`` (the activation case, context 0 writing in slot 72 at the
+       activation)
+   * - DV2
+     - On the derivative's larger outline one side band of the VSS bump
+       columns spans at least 65 um for any bump offset, and about 70 um with
+       the offset of ``dfr``, where the drop grows to about 3%.
+     - serious
+     - The derivative's bump offset centres the rows, and its grid is shown
+       under 3% and within 30% of the M6 and M7 tracks at placement.
+     - open: no layout of the derivative yet
+   * - DV3
+     - With ten ODU2 on slots 8n - 7 to 8n, contexts 8 and 9 sit in slots
+       65 to 80, whose granules hold four words, so their rings hold 32
+       words, not the 38 to 40 stated.
+     - minor
+     - The integration notes state the ring depth by slot assignment, and a
+       run holds ``egress_ready`` low on that table.
+     - open: belongs to the derivative's testbench
+   * - DV4
+     - The testbench's write-wait bound was the K = 8 figure (250 cycles) as
+       a constant, which a legal word at K = 10 (252) could exceed.
+     - minor
+     - The testbench derives the bound from CONTEXTS as
+       237 + max(floor(15K/16 + 1), K + 3) + 2.
+     - every run with ``egress_ready`` held high
+   * - DV5
+     - The derivative's size estimate came from an early RTL.
+     - minor
+     - A synthesis of the RTL of release 1.2 at CONTEXTS = 10 gave 88,845
+       cells (79,526 at CONTEXTS = 8).
+     - runs record r10

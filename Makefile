@@ -474,8 +474,9 @@ CI_CORES ?= $(shell nproc)
 # extraction rules. The sign-off's source checks need no layout, so they run
 # beside the flow. The early sign-off follows the flow on its cores, six at
 # least, because it times both modes at three corners at once, and the source
-# checks take the other cores (two at least). A failed part's log is printed
-# once every part has ended.
+# checks take the other cores (two at least). The bench's runs from all ones,
+# with the RTL's assertions, run beside them on two more. A failed part's log
+# is printed once every part has ended.
 CI_EARLY_CORES := 6
 
 ci: $(STAMPS)/kit.done
@@ -488,6 +489,7 @@ ci: $(STAMPS)/kit.done
 	start sources signoff run signoff/dfr.toml --only lock,design,bench,coverage,mutants -j $$source_cores \
 	  --out build/signoff-ci; \
 	start layout $(MAKE) --no-print-directory ci-flow; \
+	start bench-ones $(MAKE) --no-print-directory bench-ones; \
 	while (($${#parts[@]})); do \
 	  wait -n -p id "$${!parts[@]}" && result=passed || result=failed; \
 	  name=$${parts[$$id]}; unset "parts[$$id]"; \

@@ -79,17 +79,31 @@ The units below follow the data. Each is one module in one file.
   the next group 0 written by any lane, the reader walks the first 20 groups of
   that frame without reading, to learn the latest lane, and then starts at group
   0 with that lag, so that it reads one group per cycle with no gap afterwards.
-  A group is overwritten 12 groups after it was written. The reader takes 20
-  cycles for one round of the lanes, which costs almost one group, so a group may
-  be read while its lane is at most 11 groups ahead. A finished group can also
-  wait up to 9 cycles for its bank's write port, almost half a group, which
-  leaves 9.5 groups. The derivation misses at least one more byte: in skew
-  scans of the testbench the alignment held at 1,200 bits and was dropped at
-  1,208 bits, with the ten lanes of bank 0 in one byte phase, the latest lane
-  first in the bank's round robin and the earliest lane in bank 1. The block
-  states 1,200 bits (9.375 groups, 214 ns at the OTU4 rate), and the run
-  ``lanes`` holds bank 0 in that arrangement at that skew. No derivation covers
-  every arrangement.
+  A group is overwritten 12 groups (240 cycles) after it was written, and its
+  read must be issued at least 2 cycles before that write. The skew limit is
+  derived at the test condition, with every physical lane valid four cycles in
+  five. Every lane then finishes a group every 20 cycles, each write port
+  repeats its order every 20 cycles, and the reader keeps the lag that it takes
+  at the start. The walk ends 22 cycles after the start lane's write of group
+  0, the first read follows 2 cycles later and the last read of the round 19
+  cycles after that. Every lane is read last in one frame of 20, so its read
+  trails the start lane's write of the same round by up to 43 cycles, and the
+  start lane's write may come at most 240 - 2 - 43 = 195 cycles after that of
+  any other lane. Where the latest lane is not the start lane, the walk waits
+  for it at a later place, which leaves more room. A write follows the end of
+  its group by 2 cycles and a wait of 0 to 9 cycles for the bank's write port,
+  so the group ends of two lanes may lie at most 186 cycles apart. A skew of at most 8K
+  bits moves the group ends by at most K valid cycles, which span at most K +
+  ceil(K / 4) cycles, and the valid phases of two physical lanes can add one
+  cycle more, so K may be 148. The block therefore absorbs 1,184 bits of skew
+  (9.25 groups, 211 ns at the OTU4 rate) in every lane arrangement. An input
+  with fewer valid cycles, spread as evenly, has more cycles per group for the
+  same overheads, so the test condition is the worst case. The limit is
+  reached with the latest lane starting the alignment and served last by its
+  bank's write port, the earliest lane in the other bank with no wait, and the
+  valid phases that part their group ends furthest. The run ``lanes`` holds
+  that arrangement at 1,184 bits, and at 1,185 bits the same arrangement drops
+  the alignment in the first round.
   A lane more than 11 groups ahead is an overrun. The rare write that lands just
   before its read is caught at the data stage: the word and those behind it are
   suppressed, and the alignment is dropped and counted, as it is when a lane
@@ -243,6 +257,20 @@ soonest, which is not before the answer since K + 2 <= 4L - 1. A search
 that waits behind the context's own earlier search is not covered by this
 argument.
 
+The search serves first the contexts that have a Cm in force (``cm_valid`` of
+the GMP decision unit), by round robin among them, and the others only in a
+cycle in which none of those asks. A context without a Cm in force writes no
+word before the next multiframe starts, so it loses nothing by waiting. The
+priority matters at a table activation, after which the contexts that it adds
+or changes need up to (K - 1)(1 + L) searches in a row. With one round robin
+among all contexts, a running context then received about one answer in K
+cycles while it moved to a new granule every 4.5 cycles, ran out of known slots
+and overflowed its ring, although its own slots did not change. That happened
+with one context on slots K to 80 at Cm = 15,200 and one new context on each of
+the slots 1 to K - 1, activated while the running context wrote in slots 65 to
+80, at K = 8 and at K = 10. A context that is not flushed by an activation
+keeps its Cm, so the activation's searches no longer compete with it.
+
 With K = CONTEXTS, the wait of a word for its bank follows from the frame,
 not from the arbitration. A context in a higher class goes first for as long
 as it keeps completing words in the same bank, so a word of the third class
@@ -261,10 +289,11 @@ A word that completes with the first payload word of a row can be passed over
 until the FEC words of that row begin, 237 cycles later, and is then written
 within 11 cycles. At CONTEXTS = 8 a word therefore waits at most 248 cycles,
 and is committed at most 250 cycles after its last byte is appended. The
-testbench asserts this bound on every CBR word of the direct runs with
-``egress_ready`` held high, from the append of its last byte to its transfer
-on the egress. It adds 12 cycles for the stages of the read side and 2 x K for
-two rounds of the read round robin. The derivation counts one ``fec_rx`` word
+testbench derives the bound from its CONTEXTS as 237 + max(B, K + 3) + 2
+and checks it in every run while ``egress_ready`` is held high, on every CBR
+word and on every GFP word of a context that was never flushed, from the append
+of its last byte to its transfer on the egress. It adds 12 cycles for the
+stages of the read side and 2 x K for two rounds of the read round robin. The derivation counts one ``fec_rx`` word
 per cycle. For K above 14 a bank is not always empty by the end of the 17 words,
 and no bound has been derived. A decoder that restarts frames early with
 ``fec_rx_sof`` removes the 17 words. Only the waiting context's own slots then

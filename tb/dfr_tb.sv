@@ -2205,7 +2205,13 @@ module dfr_tb;
   // slots are interleaved, so they move through the banks together and
   // complete words in the same cycles. Tables 11 and 12 came from searches
   // for the most contexts with two words waiting in one bank.
-  localparam int EB_CONSTRUCTED_TABLES = 12;
+  //
+  // Tables 13 and 14 load the search without an activation. Seven one-slot
+  // contexts on consecutive slots change granules within a few cycles of one
+  // another, every 400 cycles, beside a 73-slot ODUflex GFP context. These
+  // two left the least time between an answer and its use in a search over
+  // such tables.
+  localparam int EB_CONSTRUCTED_TABLES = 14;
 
   task automatic test_eb_constructed(int number);
     int ring_at[8] = '{285, 273, 297, 309, 321, 333, 309, 285};
@@ -2246,6 +2252,19 @@ module dfr_tb;
       12: begin
         for (int s = 1; s <= 80; s++) lists[searched[s - 1]].push_back(s);
         cm = '{14978, 14982, 14303, 15016, 15035, 15012, 15010, 15056};
+      end
+      13, 14: begin
+        int first = number == 13 ? 18 : 26;
+        int others = 0;
+        fast = number == 13 ? 0 : 4;
+        for (int s = 1; s <= 80; s++) begin
+          if (s < first || s >= first + 7) begin
+            lists[fast].push_back(s);
+          end else begin
+            if (others == fast) others++;
+            lists[others++].push_back(s);
+          end
+        end
       end
       default: begin
         fail($sformatf("no constructed table %0d", number));

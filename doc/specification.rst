@@ -311,6 +311,72 @@ the end of ``review``), as did 15 of 200 random tables with one context on 60
 to 77 slots (``make eb-tables``). All 200 tables pass with the arbitration
 above.
 
+Constructed slot tables drive each of the two conditions as hard as the bank
+arbitration and the search allow, with ``egress_ready`` held high. They are
+run ``eb_tables`` with ``+table=1`` to ``+table=14``, and ``make
+eb-constructed`` runs them all. Every context is CBR at Cm = 15,200 unless
+stated otherwise.
+
+Tables 1 to 8, 13 and 14 load the search. In each, an ODUflex GFP context on
+73 slots (Cm = 15,200) writes close to one word a cycle, and in the four-word
+granules of slots 65 to 80 it needs a new slot about every 4.4 cycles. In
+tables 1 to 8 an activation leaves it unchanged and adds one-slot contexts on
+slots 1 to 7, at a chosen word of its ring near the start of slots 65 to 80.
+Table 1 is the table of finding DV1 (Design review). In tables 13 and 14 the
+seven one-slot contexts are present from the start, on consecutive slots, so
+that they change granules within a few cycles of one another every 400
+cycles and ask for their next slots together. These two left the least time
+between an answer and its use in a search over tables of this kind.
+
+Tables 9 to 12 load one bank. Their fast contexts take interleaved slots, so
+they pass through the banks together and complete words in the same cycles.
+Tables 11 and 12 were found by a search over such tables for the most
+contexts with two words waiting in one bank.
+
+===== ================================================ =================================
+Table Slot table                                       Closest approach
+===== ================================================ =================================
+1     7 contexts added, large context 0 at ring word   next slot known 4 cycles ahead
+      292 (slot 66)
+2     as 1, ring word 281 (slot 64)                    3 cycles ahead
+3     as 1, ring word 304 (slot 69)                    5 cycles ahead
+4     as 1, ring word 315 (slot 72)                    6 cycles ahead
+5     as 1, ring word 326 (slot 75)                    3 cycles ahead
+6     as 1, ring word 337 (slot 78)                    3 cycles ahead
+7     6 contexts added on slots 1 to 6, ring word 315  8 cycles ahead
+8     as 1 with the large context numbered 7           4 cycles ahead
+9     8 contexts of 10 slots, slot s to context        8 words waiting in one bank
+      (s - 1) mod 8
+10    4 contexts of 18 slots on slots 1 to 72 by slot  4 contexts of the second class
+      mod 4, 4 contexts of 2 slots on slots 73 to 80   in one bank, 3 with two waiting
+11    searched, pattern 3 3 0 0 3 3 2 0 1 on slots 1   1 context of the first class in
+      to 74, Cm 15,100 to 15,200                       14 cycles, 2 with two waiting
+12    searched, slots and Cm (14,303 to 15,056) as     1 context of the first class in
+      the testbench lists them                         21 cycles, 3 with two waiting
+13    large context 0, one-slot contexts on slots 18   3 cycles ahead
+      to 24
+14    large context 4, one-slot contexts on slots 26   3 cycles ahead
+      to 32
+===== ================================================ =================================
+
+All fourteen tables pass. The closest approach was measured by a monitor
+bound into the write arbitration, in a build of the bench of its own. For
+the search it is the least time from an answer to the cycle in which the last
+word of the granule before it was ready to be written. No table put two
+contexts into the first class in one bank and cycle, and no large context
+ever waited for a slot. Without the priority for contexts with a Cm in
+force, tables 1 to 4 and 8 overflowed the large context's ring at the
+accumulator's assertion, with the activation at ring words 281 to 315 (slots
+64 to 72), and the other tables passed.
+
+These tables are evidence, not a proof for every slot table. No table
+reached the first condition, which shows that it is hard to reach, not that
+it cannot happen. For the second condition the argument above covers one
+request from a context whose known slots are complete, and no bound has been
+derived for requests from every context with a Cm in force at once. The 3
+cycles of margin in tables 13 and 14 come from a search, not from a
+derivation.
+
 Table activation
 ~~~~~~~~~~~~~~~~
 

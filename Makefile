@@ -452,6 +452,14 @@ equiv: $(STAMPS)/place.done
 equiv-final: $(STAMPS)/final.done
 	RTL_PARAMETERS='$(RTL_PARAMETERS)' $(EQUIV_RUN) $(ORFS_RESULTS)/6_final.odb $(KIT) $(BUILD)/synth/stages $(RTL_FILES)
 
+# The deskew read's position on a drop (mutant_deskew_drop_position) shows at
+# no output, so it is proved rather than tested. The lane tables' registers,
+# which the mutant leaves alone, are taken as inputs shared by both designs.
+.PHONY: mutant-proof
+mutant-proof:
+	scripts/mutant_proof.sh build/mutant-proof rtl/deskew_read.sv tests/cases/mutant_deskew_drop_position.sed \
+	  deskew_read_ports tb/deskew_read_ports.sv 'u_deskew_read.g_last*entry' 'u_deskew_read.g_position*entry'
+
 ci-flow: $(STAMPS)/place.done
 	for mode in func shift; do \
 	  STAGE_ODB=$(ORFS_RESULTS)/3_place.odb CHECK_MODE=$$mode PLATFORM_DIR=$(abspath $(KIT)) \

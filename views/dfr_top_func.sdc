@@ -5,8 +5,8 @@
 # -min the latest at FF. Setup at SS and hold at FF are timed as the working
 # constraints time them. At the other corner each bound is off by the
 # difference in clock arrival between the corners.
-# clk at u_egress_packer.g_entry[15].entry[4]$_DFF_P_/CLK: 249.5 to 292.1 ps at SS, 152.2 to 177.1 ps at FF
-# pclk at u_apb_bridge.address_hold[9]$_DFF_P_/CLK: 76.8 to 93.8 ps at SS, 43.3 to 51.6 ps at FF
+# clk at u_egress_packer.g_entry[6].entry[119]$_DFF_P_/CLK: 289.3 to 335.9 ps at SS, 171.4 to 197.4 ps at FF
+# pclk at u_apb_bridge.address_hold[8]$_DFF_P_/CLK: 87.6 to 107.5 ps at SS, 48.4 to 58.0 ps at FF
 
 set_units -time ps -capacitance fF
 
@@ -199,28 +199,28 @@ set_false_path -hold -from [get_clocks {clk}] -to [get_cells {u_apb_bridge.ackno
     u_apb_bridge.write_hold$_DFF_P_ u_apb_bridge.write_in$_DFF_P_}]
 
 # lanes from the gearbox, west
-set_input_delay -clock [get_clocks {clk}] -max 692.1 [get_ports {lane_data[*] lane_valid[*]}]
-set_input_delay -clock [get_clocks {clk}] -min 152.2 [get_ports {lane_data[*] lane_valid[*]}]
+set_input_delay -clock [get_clocks {clk}] -max 735.9 [get_ports {lane_data[*] lane_valid[*]}]
+set_input_delay -clock [get_clocks {clk}] -min 171.4 [get_ports {lane_data[*] lane_valid[*]}]
 
 # fec decoder, north
-set_input_delay -clock [get_clocks {clk}] -max 942.1 [get_ports {fec_rx_data[*] fec_rx_sof fec_rx_valid}]
-set_input_delay -clock [get_clocks {clk}] -min 152.2 [get_ports {fec_rx_data[*] fec_rx_sof fec_rx_valid}]
-set_output_delay -clock [get_clocks {clk}] -max 400.5 [get_ports {fec_tx_data[*] fec_tx_sof fec_tx_valid}]
-set_output_delay -clock [get_clocks {clk}] -min -177.1 [get_ports {fec_tx_data[*] fec_tx_sof fec_tx_valid}]
+set_input_delay -clock [get_clocks {clk}] -max 985.9 [get_ports {fec_rx_data[*] fec_rx_sof fec_rx_valid}]
+set_input_delay -clock [get_clocks {clk}] -min 171.4 [get_ports {fec_rx_data[*] fec_rx_sof fec_rx_valid}]
+set_output_delay -clock [get_clocks {clk}] -max 360.7 [get_ports {fec_tx_data[*] fec_tx_sof fec_tx_valid}]
+set_output_delay -clock [get_clocks {clk}] -min -197.4 [get_ports {fec_tx_data[*] fec_tx_sof fec_tx_valid}]
 
 # egress to the packet processor, east
-set_input_delay -clock [get_clocks {clk}] -max 842.1 [get_ports {egress_ready}]
-set_input_delay -clock [get_clocks {clk}] -min 152.2 [get_ports {egress_ready}]
-set_output_delay -clock [get_clocks {clk}] -max 300.5 [get_ports {egress_cbr egress_context[*] egress_data[*] egress_eop egress_error egress_first[*] \
+set_input_delay -clock [get_clocks {clk}] -max 885.9 [get_ports {egress_ready}]
+set_input_delay -clock [get_clocks {clk}] -min 171.4 [get_ports {egress_ready}]
+set_output_delay -clock [get_clocks {clk}] -max 260.7 [get_ports {egress_cbr egress_context[*] egress_data[*] egress_eop egress_error egress_first[*] \
     egress_last[*] egress_sop egress_valid}]
-set_output_delay -clock [get_clocks {clk}] -min -177.1 [get_ports {egress_cbr egress_context[*] egress_data[*] egress_eop egress_error egress_first[*] \
+set_output_delay -clock [get_clocks {clk}] -min -197.4 [get_ports {egress_cbr egress_context[*] egress_data[*] egress_eop egress_error egress_first[*] \
     egress_last[*] egress_sop egress_valid}]
 
 # apb, south
-set_input_delay -clock [get_clocks {pclk}] -max 4093.8 [get_ports {apb_paddr[*] apb_penable apb_psel apb_pwdata[*] apb_pwrite}]
-set_input_delay -clock [get_clocks {pclk}] -min 43.3 [get_ports {apb_paddr[*] apb_penable apb_psel apb_pwdata[*] apb_pwrite}]
-set_output_delay -clock [get_clocks {pclk}] -max 3923.2 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set_output_delay -clock [get_clocks {pclk}] -min -51.6 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay -clock [get_clocks {pclk}] -max 4107.5 [get_ports {apb_paddr[*] apb_penable apb_psel apb_pwdata[*] apb_pwrite}]
+set_input_delay -clock [get_clocks {pclk}] -min 48.4 [get_ports {apb_paddr[*] apb_penable apb_psel apb_pwdata[*] apb_pwrite}]
+set_output_delay -clock [get_clocks {pclk}] -max 3912.4 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay -clock [get_clocks {pclk}] -min -58.0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # scan ports, south
 # with scan_en low the chains carry no test data, so the scan ports are

@@ -534,5 +534,8 @@ The RTL is frozen at commit 5cb8573, the RTL of layout run 25 and of its whole
 sign-off. The floorplan is frozen with it: die 220.22 x 147.54 um (32,493 um2),
 core 31,674 um2, 90,413 cells in the final netlist. After the freeze, a change
 to the RTL needs a reason from a report, a review or a failing test, named in
-its commit.
+its commit. Four have followed: the elastic-buffer write arbitration (commit
+d104c2d, DR24), four registered arrays declared packed (3648859, DR26), the
+slot search's priority for contexts with a Cm in force (3871fff, DV1) and the
+GMP decision unit's assertions waiting for the first reset (9e73d67).
 

@@ -28,11 +28,38 @@ Run   Stage reached                RTL      WNS ps  TNS ps   Hold ps Overflow  D
 30    GDS, after ECO               d104c2d  +67.6   0        +7.2    4         0      n/a       r08_ring_overflow_and_release_1_1
 31    GDS, after ECO               3648859  +62.1   0        +7.8    1         0      n/a       r09_rtl_readings_port_cells_release_1_2
 32    GDS, after ECO               3648859  +54.0   0        +8.3    1         0      n/a       r09_rtl_readings_port_cells_release_1_2
+33    synthesis, CONTEXTS = 10     3648859  -4      n/a      n/a     n/a       n/a    16,912    r10_slot_search_priority_release_1_3
+34    GDS, after ECO               3871fff  +36.3   0        +9.8    1         0      n/a       r10_slot_search_priority_release_1_3
+35    GDS, after ECO               32c1f70  +36.3   0        +9.8    1         0      n/a       r10_slot_search_priority_release_1_3
 ===== ============================ ======== ======= ======== ======= ========= ====== ========= ====================================
 
 Runs 5, 6, 8, 10, 15, 16, 18 to 24 and 28b changed one setting each and are
 described in their record only. Run 29 is the layout of release 1.0 (RTL
 5cb8573). Run 30 is the layout of release 1.1, on the RTL with the
 elastic-buffer write fix. Run 31 is its flow on the RTL with packed arrays,
-and run 32, with each port's buffer at its pin, is the layout of record, which
-the release 1.2 run repeats from a clean checkout.
+and run 32, with each port's buffer at its pin, is the layout of release 1.2.
+Run 33's slack is synthesis's estimate. Run 34 takes the RTL with the slot
+search's priority for contexts with a Cm in force, and run 35, equal to it
+byte for byte, the RTL with the GMP assertions' reset guard as well. Run 35 is
+the layout of release 1.3.
+
+Releases
+--------
+
+Each release is one ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone
+of its commit, which rebuilds the layout from the committed files.
+
+======= ======== ========== ====================================== ====================================
+Release Commit   Layout run Verdict                                Record
+======= ======== ========== ====================================== ====================================
+1.0     e830eb6  29         SIGNOFF FAIL (``sdc``), ring overflow  r07_release_1_0
+1.1     f4eb92d  30         SIGNOFF FAIL (``rtl``, 746 registers)  r08_ring_overflow_and_release_1_1
+1.2     7d29b01  32         SIGNOFF OPEN, only ``ir`` (``tool:``)  r09_rtl_readings_port_cells_release_1_2
+1.3     787a978  35         see the README                         r10_slot_search_priority_release_1_3
+======= ======== ========== ====================================== ====================================
+
+The RTL was frozen at commit 5cb8573. Later RTL changes, each with its reason:
+d104c2d, the elastic-buffer write arbitration (ring overflow, DR24); 3648859,
+four registered arrays declared packed (the ``rtl`` failure of release 1.1,
+DR26); 3871fff, the slot search's priority (DV1); 9e73d67, the GMP
+assertions' reset guard (the all-ones start).

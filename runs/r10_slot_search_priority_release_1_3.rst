@@ -147,8 +147,10 @@ The worst flat path from a rising ``egress_ready`` runs through the egress
 packer's fill count, a full-adder carry chain and an XNOR, to ``fill[4]``. At
 FF the view's rising setup arc is 3.65 ps smaller than that path needs, and
 its falling arc, whose worst path has no XNOR, agrees with flat timing within
-0.1 ps. The view writer's handling of the path was not traced further. The
-miss stands in ``signoff/pending``.
+0.1 ps. A small block with an input through a full-adder chain, an XNOR and
+an AND gate into a register, on a propagated clock, gave views that agree
+with its flat timing exactly, so the fault was not reproduced, and its cause
+was not traced further. The miss stands in ``signoff/pending``.
 
 The static drop items
 ---------------------

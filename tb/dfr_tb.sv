@@ -3,8 +3,18 @@
 module dfr_tb;
   import dfr_model_pkg::*;
 
+  // DFR10 selects the ten-context level dfr10_top. DFR_SCAN_CHAINS gives
+  // its scan width where that differs from dfr_top's.
+`ifdef DFR10
+  localparam int CONTEXTS = 10;
+`else
   localparam int CONTEXTS = 8;
+`endif
+`ifdef DFR_SCAN_CHAINS
+  localparam int SCAN_CHAINS = `DFR_SCAN_CHAINS;
+`else
   localparam int SCAN_CHAINS = 41;
+`endif
   localparam int unsigned ID_VALUE = 32'h44465200 | CONTEXTS;
   localparam int LOOP_LATENCY = 6;
 
@@ -42,7 +52,11 @@ module dfr_tb;
   logic [SCAN_CHAINS-1:0]  scan_in = '0;
   logic [SCAN_CHAINS-1:0]  scan_out;
 
+`ifdef DFR10
+  dfr10_top dut (
+`else
   dfr_top dut (
+`endif
     .clk            (clk),
     .rst_n          (rst_n),
     .pclk           (pclk),
@@ -876,7 +890,13 @@ module dfr_tb;
 
   task automatic check_context_status(int c, bit gfp_sync);
     int unsigned data;
-    int cm = otu.tribs[c].cm_for(otu.mf(current_frame()));
+    int cm;
+    if (otu.tribs[c] == null) begin
+      apb_read('h380 + 4 * c, data);
+      check(!data[16], $sformatf("CONTEXT_STATUS[%0d] %08h shows a Cm for a context without slots", c, data));
+      return;
+    end
+    cm = otu.tribs[c].cm_for(otu.mf(current_frame()));
     apb_read('h380 + 4 * c, data);
     check(int'(data[13:0]) == cm, $sformatf("CONTEXT_STATUS[%0d] Cm %0d, expected %0d", c, data[13:0], cm));
     check(data[16], $sformatf("CONTEXT_STATUS[%0d] Cm not valid", c));
@@ -947,8 +967,9 @@ module dfr_tb;
   function automatic void summary();
     if (latency_checked) begin
       check(latency_words > 0, "no egress word was timed through the elastic buffer");
-      note($sformatf("%0d words left the egress at most %0d cycles after their last byte was appended (bound %0d)",
-                     latency_words, latency_worst, EB_WRITE_BOUND + EB_READ_BOUND));
+      note($sformatf("%0d words left the egress at most %0d cycles after their last byte was appended (bound %0d: %0d to the bank write, %0d to the commit, %0d for the read side)",
+                     latency_words, latency_worst, EB_WRITE_BOUND + EB_READ_BOUND, EB_WRITE_BOUND - 2, EB_WRITE_BOUND,
+                     EB_READ_BOUND));
     end
     for (int c = 0; c < CONTEXTS; c++) begin
       if (!checkers[c].active && checkers[c].words == 0) continue;
@@ -1080,18 +1101,27 @@ module dfr_tb;
     watchdog_limit = 100_000;
     reset_all();
     otu.omfi_offset = 37;
-    deal_slots(counts, lists);
-    void'(add_context(0, 0, 14650, lists[0], "ODU2 GFP"));
-    void'(add_context(1, 0, 14650, lists[1], "ODU2 GFP"));
-    void'(add_context(2, 0, 15100, lists[2], "ODUflex GFP"));
-    begin
-      tributary odu2e = add_context(3, 1, 13607, lists[3], "ODU2e CBR");
-      odu2e.framed = 1;
+    if (CONTEXTS == 8) begin
+      deal_slots(counts, lists);
+      void'(add_context(0, 0, 14650, lists[0], "ODU2 GFP"));
+      void'(add_context(1, 0, 14650, lists[1], "ODU2 GFP"));
+      void'(add_context(2, 0, 15100, lists[2], "ODUflex GFP"));
+      begin
+        tributary odu2e = add_context(3, 1, 13607, lists[3], "ODU2e CBR");
+        odu2e.framed = 1;
+      end
+      void'(add_context(4, 0, 15100, lists[4], "ODUflex GFP"));
+      void'(add_context(5, 1, 15100, lists[5], "ODUflex CBR"));
+      void'(add_context(6, 0, 15150, lists[6], "ODUflex GFP"));
+      void'(add_context(7, 0, 15050, lists[7], "ODUflex GFP"));
     end
-    void'(add_context(4, 0, 15100, lists[4], "ODUflex GFP"));
-    void'(add_context(5, 1, 15100, lists[5], "ODUflex CBR"));
-    void'(add_context(6, 0, 15150, lists[6], "ODUflex GFP"));
-    void'(add_context(7, 0, 15050, lists[7], "ODUflex GFP"));
+
+    // the muxponder's load: ten ODU2 on 8 slots each, all 80 slots in use
+    if (CONTEXTS == 10) begin
+      int ten[] = '{8, 8, 8, 8, 8, 8, 8, 8, 8, 8};
+      deal_slots(ten, lists);
+      for (int c = 0; c < CONTEXTS; c++) void'(add_context(c, 0, 14650, lists[c], "ODU2 GFP"));
+    end
     start_lanes(0, 600, 0);
     register_map_check();
     write_table();
@@ -1489,7 +1519,7 @@ module dfr_tb;
 
   task automatic test_backpressure();
     int lists[CONTEXTS][$];
-    int cm[CONTEXTS] = '{15100, 15000, 14650, 15200, 15150, 14900, 15050, 14800};
+    int cm[8] = '{15100, 15000, 14650, 15200, 15150, 14900, 15050, 14800};
     int frame;
     longint low_from;
     watchdog_limit = 60_000;
@@ -1497,17 +1527,30 @@ module dfr_tb;
     common_start_direct(0);
 
     // slots three apart, so that a word holds bytes of one context with two foreign bytes between them
-    for (int c = 1; c < CONTEXTS; c++) begin
-      lists[c] = '{8 * c + 1, 8 * c + 4, 8 * c + 7, 80 - c};
-      lists[0].push_back(8 * c + 2);
-      lists[0].push_back(8 * c + 5);
-      lists[0].push_back(8 * c + 8);
+    if (CONTEXTS == 8) begin
+      for (int c = 1; c < CONTEXTS; c++) begin
+        lists[c] = '{8 * c + 1, 8 * c + 4, 8 * c + 7, 80 - c};
+        lists[0].push_back(8 * c + 2);
+        lists[0].push_back(8 * c + 5);
+        lists[0].push_back(8 * c + 8);
+      end
+      lists[0].push_back(66);
+      lists[0].push_back(69);
+      lists[0].push_back(80);
+      void'(add_context(0, 0, cm[0], lists[0], "ODUflex GFP, slots three apart"));
+      for (int c = 1; c < CONTEXTS; c++) void'(add_context(c, 1, cm[c], lists[c], "CBR, slots three apart"));
     end
-    lists[0].push_back(66);
-    lists[0].push_back(69);
-    lists[0].push_back(80);
-    void'(add_context(0, 0, cm[0], lists[0], "ODUflex GFP, slots three apart"));
-    for (int c = 1; c < CONTEXTS; c++) void'(add_context(c, 1, cm[c], lists[c], "CBR, slots three apart"));
+
+    // Ten ODU2 on slots 8n - 7 to 8n put contexts 8 and 9 on the four-word
+    // granules of slots 65 to 80. They are CBR, so that the words of a ring
+    // are the words on the egress and no idle word returns a read credit.
+    if (CONTEXTS == 10) begin
+      watchdog_limit = 120_000;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        for (int s = 8 * c + 1; s <= 8 * c + 8; s++) lists[c].push_back(s);
+        void'(add_context(c, 1, 14650, lists[c], $sformatf("ODU2 CBR on slots %0d to %0d", 8 * c + 1, 8 * c + 8)));
+      end
+    end
     bring_up(frame);
     frame = next_boundary(frame);
     wait_locked(frame + 10);
@@ -1519,6 +1562,12 @@ module dfr_tb;
     wait_frame(current_frame() + 2);
     note($sformatf("%0d words held one cycle, %0d held longer", short_stalls, long_stalls));
     check(short_stalls > 0 && long_stalls > 0, "stalls did not hold words for one and for several cycles");
+    if (CONTEXTS == 10) begin
+      int full[$] = '{8, 9};
+      ready_mode = 0;
+      idle(400);
+      fill_rings(full);
+    end
     note("egress_ready held low");
     for (int c = 0; c < CONTEXTS; c++) begin
       checkers[c].tolerant = 1;
@@ -1536,9 +1585,19 @@ module dfr_tb;
     begin
       int locks[CONTEXTS];
       bit waiting;
+      int walk_from = current_frame() + 2;
       for (int c = 0; c < CONTEXTS; c++) locks[c] = checkers[c].locks;
-      skip_to_jc(current_frame() + 2);
-      frame = next_boundary(current_frame() + 2);
+
+      // ten ODU2 take their Cm from JC frames 8 apart, which need a multiframe of their own
+      if (CONTEXTS == 8) begin
+        skip_to_jc(walk_from);
+      end else begin
+        bit wanted[80] = '{default: 0};
+        for (int c = 0; c < CONTEXTS; c++) wanted[otu.tribs[c].highest_slot() - 1] = 1;
+        walk_from = force_boundary(walk_from);
+        jump_to_jc(walk_from, wanted);
+      end
+      frame = next_boundary(walk_from);
       wait_frame(frame + 1);
       do begin
         waiting = 0;
@@ -1553,6 +1612,73 @@ module dfr_tb;
     stop_and_drain();
     final_checks();
     summary();
+  endtask
+
+  // Holds egress_ready low until the rings of the given contexts are full.
+  // Once the egress has stopped, fec_rx pauses for a moment so that
+  // CONTEXT_FILL holds still while it is read; this gives the words each
+  // ring had read before the hold. The feed then pauses again as the first
+  // of the rings takes its last word, and egress_ready rises with the feed
+  // still paused, since a word completed before the read side answers the
+  // release would overflow the full ring. Two contexts may differ by a word
+  // in what they had read, so the hold is repeated until each ring has been
+  // seen full.
+  task automatic fill_rings(int full[$]);
+    int capacity[$];
+    int depth[$];
+    longint read_before[$];
+    bit all_seen;
+    foreach (full[k]) begin
+      capacity.push_back(granule_word(full[k], 81));
+      depth.push_back(0);
+      read_before.push_back(0);
+    end
+    for (int hold = 1; hold <= 4; hold++) begin
+      bit first_full = 0;
+      note($sformatf("hold %0d: egress_ready low until a ring of contexts%s is full", hold, slot_text(full)));
+      ready_mode = 2;
+      idle(200);
+      pause_feed();
+      foreach (full[k]) begin
+        int unsigned data;
+        apb_read('h400 + 4 * full[k], data);
+        read_before[k] = feed_index[full[k]] / 16 - longint'(data[8:0]);
+      end
+      feed_on = 1;
+      while (!first_full) begin
+        idle(1);
+        foreach (full[k]) if (feed_index[full[k]] / 16 - read_before[k] >= capacity[k]) first_full = 1;
+      end
+      pause_feed();
+      foreach (full[k]) begin
+        int unsigned data;
+        longint expected = feed_index[full[k]] / 16 - read_before[k];
+        apb_read('h400 + 4 * full[k], data);
+        check(longint'(data[8:0]) == expected, $sformatf("CONTEXT_FILL[%0d] reads %0d with egress_ready low, expected %0d",
+                                                        full[k], data[8:0], expected));
+        if (int'(data[8:0]) > depth[k]) depth[k] = int'(data[8:0]);
+        note($sformatf("context %0d: %0d of %0d ring words stored", full[k], data[8:0], capacity[k]));
+      end
+      ready_mode = 0;
+      idle(200);
+      feed_on = 1;
+      idle(400);
+      all_seen = 1;
+      foreach (full[k]) if (depth[k] < capacity[k]) all_seen = 0;
+      if (all_seen) break;
+    end
+    foreach (full[k]) begin
+      check(depth[k] == capacity[k], $sformatf("ring of context %0d seen with %0d words at most, expected %0d", full[k],
+                                               depth[k], capacity[k]));
+      expect_register('h680 + 4 * full[k], 0, $sformatf("DROP_COUNT[%0d] after its ring was full", full[k]));
+      $display("FIGURE ring_depth_%0d %0d", full[k], depth[k]);
+    end
+  endtask
+
+  // fec_rx stops after its present word, and the demapper settles
+  task automatic pause_feed();
+    feed_on = 0;
+    idle(12);
   endtask
 
   // Slots 1 to 70 go to one context, which completes a word in most cycles,
@@ -1994,11 +2120,14 @@ module dfr_tb;
   // the one shared search, so context 0 waits behind them for its next
   // slots. At CONTEXTS = 8 it writes 866.9 words a frame into a ring of 349,
   // and six frames after its first data it is two words into slot 72, with
-  // 34 words of four-word granules ahead.
+  // 34 words of four-word granules ahead. At CONTEXTS = 10 it writes 843.1
+  // words a frame into a ring of 339, and twelve frames after its first data
+  // it is three words into slot 67, with 53 words of four-word granules
+  // ahead, which outlast the 45 searches of the new contexts.
   task automatic test_activation_searches();
     int lists[CONTEXTS][$];
     int frame, data_from, switch_at;
-    int frames_to_switch = 6;
+    int frames_to_switch = CONTEXTS == 8 ? 6 : 12;
     watchdog_limit = cycle + 40_000;
     pclk_ns = PCLK_FAST_NS;
     fresh_models();
@@ -2026,6 +2155,12 @@ module dfr_tb;
     apb_write('h008, 1);
     note($sformatf("%0d one-slot contexts added at frame %0d, context 0 delivering from frame %0d", CONTEXTS - 1,
                    switch_at, data_from));
+    begin
+      int at = ring_word_at(0, switch_at);
+      note($sformatf("the activation finds context 0 at ring word %0d of %0d, slot 65 at word %0d", at,
+                     granule_word(0, 81), granule_word(0, 65)));
+      check(at >= granule_word(0, 65), "the activation finds context 0 outside the granules of slots 65 to 80");
+    end
     wait_frame(switch_at + 1);
     confirm_activation();
     check_context_status(0, 1);
@@ -2218,6 +2353,8 @@ module dfr_tb;
     int searched[80] = '{2, 1, 0, 0, 0, 3, 0, 3, 1, 0, 3, 3, 3, 0, 3, 2, 0, 3, 1, 2, 3, 3, 3, 3, 0, 3, 0, 0, 3, 3, 0, 1,
                          0, 4, 0, 0, 3, 0, 0, 2, 1, 3, 1, 2, 3, 3, 1, 0, 3, 3, 3, 0, 3, 3, 3, 0, 4, 3, 3, 3, 3, 5, 3, 3,
                          0, 1, 0, 7, 0, 6, 2, 2, 3, 3, 1, 3, 0, 3, 0, 2};
+    int cm11[8] = '{15200, 15199, 15200, 15100, 15100, 15100, 15100, 15100};
+    int cm12[8] = '{14978, 14982, 14303, 15016, 15035, 15012, 15010, 15056};
     int lists[CONTEXTS][$];
     int cm[CONTEXTS] = '{default: 15200};
     int added[$];
@@ -2247,11 +2384,11 @@ module dfr_tb;
         lists[5] = '{76, 80};
         lists[6] = '{77};
         lists[7] = '{78};
-        cm = '{15200, 15199, 15200, 15100, 15100, 15100, 15100, 15100};
+        foreach (cm11[c]) cm[c] = cm11[c];
       end
       12: begin
         for (int s = 1; s <= 80; s++) lists[searched[s - 1]].push_back(s);
-        cm = '{14978, 14982, 14303, 15016, 15035, 15012, 15010, 15056};
+        foreach (cm12[c]) cm[c] = cm12[c];
       end
       13, 14: begin
         int first = number == 13 ? 18 : 26;

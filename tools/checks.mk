@@ -6,17 +6,23 @@ SIM_RUN = poppy sim
 # the testbench run eb_tables on TABLES random slot tables, one a seed, and on
 # every constructed table (+table=N), each set from one build of the bench with
 # the sign-off's options. RTL_DIR=FOLDER takes the RTL from another folder.
+# BENCH_DESIGN names the level's design file, whose RTL, bench files and
+# defines the build takes (designs/dfr10.json for ten contexts).
 TABLES ?= 200
 JOBS ?= 6
 RTL_DIR ?= rtl
 EB_TABLES_DIR ?= build/eb-tables
 EB_CONSTRUCTED_DIR ?= build/eb-constructed
 EB_TABLES_SECONDS ?= 600
+BENCH_DESIGN ?= design.json
 CONSTRUCTED_TABLES = $(shell sed -n 's/^ *localparam int EB_CONSTRUCTED_TABLES = \([0-9]*\);/\1/p' tb/dfr_tb.sv)
-BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+design_field = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(BENCH_DESIGN)")); print(" ".join($(1)))')
+BENCH_RTL_FILES = $(call design_field,d["files"])
+BENCH_FILES = $(call design_field,d["bench"]["files"])
+BENCH_DEFINES = $(call design_field,(d.get("defines") or []) + (d["bench"].get("defines") or []))
 BENCH_BUILD = poppy verilate --poppy-as-verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --cc --main --exe \
-  --prefix Vbench --top-module dfr_tb -o bench --x-initial unique --x-assign unique
+  --prefix Vbench --top-module dfr_tb -o bench --x-initial unique --x-assign unique $(addprefix -D,$(BENCH_DEFINES))
 
 # the clock gate cell as the sign-off models it
 define CLOCK_GATE_MODEL
@@ -29,13 +35,13 @@ endmodule
 endef
 export CLOCK_GATE_MODEL
 
-# bench build in folder $(1)
+# bench build in folder $(1), with the further options $(2)
 define eb_bench_build
 	rm -rf $(1)
 	mkdir -p $(1)/runs
 	echo "$$CLOCK_GATE_MODEL" > $(1)/cells.sv
-	$(BENCH_BUILD) --Mdir $(1)/obj -I$(RTL_DIR) -Itb -I. $(1)/cells.sv $(MACRO_MODEL) \
-	  $(addprefix $(RTL_DIR)/,$(notdir $(RTL_FILES))) $(BENCH_FILES) > $(1)/build.log 2>&1 \
+	$(BENCH_BUILD) $(2) --Mdir $(1)/obj -I$(RTL_DIR) -Itb -I. $(1)/cells.sv $(MACRO_MODEL) \
+	  $(addprefix $(RTL_DIR)/,$(notdir $(BENCH_RTL_FILES))) $(BENCH_FILES) > $(1)/build.log 2>&1 \
 	  || { grep -m5 '%Error' $(1)/build.log; exit 1; }
 	MAKEFLAGS= make -s -C $(1)/obj -f Vbench.mk -j $(JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
 	  > $(1)/compile.log 2>&1 || { tail -5 $(1)/compile.log; exit 1; }
@@ -111,3 +117,47 @@ bench-ones:
 	echo "bench-ones: $$passed of $$total runs passed from all ones, with assertions ($(RTL_DIR), logs in $(BENCH_ONES_DIR)/runs)"; \
 	for line in "$${failures[@]}"; do echo "$$line"; done; \
 	(( total > 0 && passed == total ))
+
+# The bench of one level, every run that its design file lists, from one
+# build with the RTL's assertions. bench10 is that of dfr10; until
+# rtl/dfr10_top.sv is in the checkout, RTL_DIR must name a folder that holds
+# it beside the rest of the RTL. Each run must end with BENCH PASS and exit 0.
+BENCH_DIR ?= build/bench
+BENCH_JOBS ?= 2
+BENCH_SECONDS ?= 300
+BENCH_RUN_PERIOD_NS = $(call design_field,[str(d["clocks"][0]["period_ns"])])
+
+.PHONY: bench-build bench-runs bench10-build bench10
+bench-build:
+	$(call eb_bench_build,$(BENCH_DIR),--assert)
+
+bench-runs: bench-build
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))' \
+	  > $(BENCH_DIR)/runs.txt
+	xargs -d '\n' -P $(BENCH_JOBS) -I{} sh -c 'name=$$(echo "$$1" | tr -d + | tr " " ,); start=$$(date +%s%N); \
+	  timeout $(BENCH_SECONDS) $(BENCH_DIR)/obj/bench +verilator+seed+1 $$1 +period_ns=$(BENCH_RUN_PERIOD_NS) \
+	  > $(BENCH_DIR)/runs/$$name.log 2>&1; echo $$? > $(BENCH_DIR)/runs/$$name.rc; \
+	  echo $$(( ($$(date +%s%N) - start) / 1000000 )) > $(BENCH_DIR)/runs/$$name.ms' sh {} < $(BENCH_DIR)/runs.txt
+	@passed=0; total=0; \
+	while read -r run; do \
+	  name=$$(echo "$$run" | tr -d + | tr ' ' ,); total=$$((total + 1)); \
+	  log=$(BENCH_DIR)/runs/$$name.log; code=$$(cat $(BENCH_DIR)/runs/$$name.rc 2>/dev/null || echo none); \
+	  ms=$$(cat $(BENCH_DIR)/runs/$$name.ms 2>/dev/null || echo 0); \
+	  figures=$$(grep -s '^FIGURE' $$log | cut -d' ' -f2- | paste -sd';' - | sed 's/;/, /g' || true); \
+	  if [[ -f $$log && $$code == 0 ]] && grep -qx 'BENCH PASS' $$log \
+	    && ! grep -qE '^(ERROR|BENCH FAIL)|%Error|%Fatal|Assertion failed' $$log; then \
+	    passed=$$((passed + 1)); verdict=pass; \
+	  elif [[ ! -f $$log ]]; then verdict="fail, no log"; \
+	  elif [[ $$code == 124 ]]; then verdict="fail, no verdict after $(BENCH_SECONDS) s"; \
+	  else verdict="fail, $$(grep -m1 -E '^ERROR|%Error|%Fatal|BENCH FAIL|Assertion failed' $$log \
+	    || echo "no BENCH PASS, exit $$code")"; verdict=$${verdict:0:200}; fi; \
+	  printf '%-22s %5d.%01d s  %s%s\n' "$$name" $$((ms / 1000)) $$((ms % 1000 / 100)) "$$verdict" \
+	    "$${figures:+  ($$figures)}"; \
+	done < $(BENCH_DIR)/runs.txt; \
+	echo "bench: $$passed of $$total runs of $(BENCH_DESIGN) passed ($(RTL_DIR), logs in $(BENCH_DIR)/runs)"; \
+	(( total > 0 && passed == total ))
+
+bench10-build bench10: BENCH_DESIGN = designs/dfr10.json
+bench10-build bench10: BENCH_DIR = build/bench10
+bench10-build: bench-build
+bench10: bench-runs

@@ -1987,7 +1987,7 @@ module dfr_tb;
     note("reset, then the eb_overflow table");
     test_eb_overflow();
 
-    note("reset, then seven one-slot contexts added beside one on 73 slots");
+    note($sformatf("reset, then %0d one-slot contexts added beside one on %0d slots", CONTEXTS - 1, 81 - CONTEXTS));
     test_activation_searches();
   endtask
 

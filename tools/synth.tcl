@@ -28,7 +28,7 @@ read_liberty $lib_dir/fakeregfile_128x64.lib
 # barred cells
 # DFFHQx4 has no scan twin, and the scan swap after the floorplan needs one
 # for every flop. The rest follow the platform's own list.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* FAx1_ASAP7*}
 
 # registers keep their names and are neither merged nor dropped, so that the
 # equivalence checks pair them with the RTL's.

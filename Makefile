@@ -134,7 +134,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash
 	touch $@
 
 # eco: setup, hold and slew repair on extracted wires, rerouted
-ECO_INPUTS := flow/eco.mk tools/eco.tcl
+ECO_INPUTS := flow/eco.mk tools/eco.tcl tools/reroute_markers.tcl
 
 $(STAMPS)/eco.hash: FORCE | $(STAMPS)/route.done
 	@flow/stage_hash.sh $@ $(STAMPS)/route.hash $(ECO_INPUTS)

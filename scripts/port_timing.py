@@ -8,16 +8,17 @@ import sys
 from pathlib import Path
 
 GROUPS = ("lane", "fec", "egress", "apb")
+KEYS = ("setup_rise_ps", "setup_fall_ps", "hold_rise_ps", "hold_fall_ps")
 
 
 def read_table(path):
     rows = {}
     with open(path, newline="") as file:
         reader = csv.DictReader(file, delimiter="\t")
-        if reader.fieldnames != ["port", "direction", "setup_ps", "hold_ps"]:
+        if reader.fieldnames != ["port", "direction", *KEYS]:
             raise ValueError(f"{path}: unexpected columns {reader.fieldnames}")
         for row in reader:
-            for key in ("setup_ps", "hold_ps"):
+            for key in KEYS:
                 if row[key] != "none":
                     row[key] = float(row[key])
             rows[row["port"]] = row
@@ -54,7 +55,8 @@ def main():
                                and flat[port]["direction"] == direction)
                 if not ports:
                     continue
-                for key, check in (("setup_ps", "setup"), ("hold_ps", "hold")):
+                for key in KEYS:
+                    check = " ".join(key.split("_")[:2])
                     unmatched = [port for port in ports if (flat[port][key] == "none") != (view[port][key] == "none")]
                     timed = [port for port in ports if flat[port][key] != "none" and view[port][key] != "none"]
                     if unmatched:

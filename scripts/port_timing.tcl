@@ -55,18 +55,23 @@ if {![llength [all_clocks]]} { error "port_timing: no clock in $::env(VIEW_SDC)"
 
 # ports of the lane, fec, egress and apb groups
 set file [open $::env(OUT) w]
-puts $file "port\tdirection\tsetup_ps\thold_ps"
+# each edge at the port apart, so that a view's arc of one edge cannot hide
+# behind the other edge's worse path
+puts $file "port\tdirection\tsetup_rise_ps\tsetup_fall_ps\thold_rise_ps\thold_fall_ps"
 set timed 0
 foreach port [lsort -dictionary [lmap port [get_ports {lane_* fec_* egress_* apb_*}] { get_full_name $port }]] {
   set direction [get_property [get_ports $port] direction]
-  set ends [expr {$direction eq "input" ? "-from" : "-to"}]
+  set side_of_port [expr {$direction eq "input" ? "from" : "to"}]
   set slacks {}
   foreach side {max min} {
-    set paths [find_timing_paths $ends [get_ports $port] -path_delay $side -group_path_count 1 -endpoint_path_count 1]
-    if {[llength $paths]} {
-      lappend slacks [format %.2f [get_property [lindex $paths 0] slack]]
-    } else {
-      lappend slacks none
+    foreach edge {rise fall} {
+      set paths [find_timing_paths -${edge}_$side_of_port [get_ports $port] -path_delay $side \
+        -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $paths]} {
+        lappend slacks [format %.2f [get_property [lindex $paths 0] slack]]
+      } else {
+        lappend slacks none
+      }
     }
   }
   puts $file [join [list $port $direction {*}$slacks] \t]

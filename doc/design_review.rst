@@ -261,6 +261,17 @@ flow run that covers it. Runs are the testbench's ``+test=`` names.
      - Each port's buffer is put at its pin after global placement and kept
        from removal and resizing.
      - ``make port-timing`` on layout run 32: within 0.61 ps
+   * - DR28
+     - On layout run 35 the views gave ``egress_ready``'s rising setup 7.12 ps
+       more slack than flat timing at SS. The view writer leaves out the FAx1
+       full adder's arc from CON to SN, which the worst flat path takes in
+       the egress packer's fill count. The check compared the worse of both
+       edges only, and showed 5.30 ps.
+     - moderate
+     - FAx1 is barred in synthesis and in every layout stage, and the port
+       timing check compares each edge apart.
+     - ``make port-timing`` on layout run 36: within 0.81 ps on every port
+       and edge
 
 Ten-context derivative
 ----------------------

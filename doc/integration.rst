@@ -47,10 +47,10 @@ block. Their pins are spread along the south edge, and they may be tied off.
 Every other pin of these groups drives or is driven by one buffer or inverter
 within 10 um of it, and on three FEC and three lane inputs a hold delay cell
 stands between the pin and the buffer. The Liberty views' pin capacitance is
-that cell's input. On layout run 35 port timing on the views stays within
-0.9 ps of flat timing at every port but ``egress_ready``, whose setup the views
-give 5.3 ps (SS) and 3.7 ps (FF) more slack than flat timing does (runs record
-r10). A top should keep that margin at this input.
+that cell's input. On layout run 36 port timing on the views stays within
+0.81 ps of flat timing at every port, for each edge apart (runs record r10).
+The netlist holds no FAx1 full adder, because the view writer leaves out that
+cell's arc from CON to SN.
 
 Power
 -----
@@ -93,21 +93,21 @@ The limit is 3% of the 0.63 V supply (18.9 mV) per rail at SS, 100 C, from the
 bump to the cell, with 2.0 mW for each register file. The drop inside the block
 and the drop of the chip's supply network up to the bump add, so the chip may
 add no more than the difference between 3% and the block's figure on each rail.
-The block's figures are those of layout run 35, on the sign-off's power of its
-instances on the testbench's workload (39.8 mW on each rail, register files
+The block's figures are those of layout run 36, on the sign-off's power of its
+instances on the testbench's workload (39.2 mW on each rail, register files
 included at 2.0 mW each):
 
 ====== =================== ========================= ========================= =============================
 Rail   Power (mW)          Worst drop in the block   Location of the worst     Left for the chip
                                                      drop (um)
 ====== =================== ========================= ========================= =============================
-VDD    39.8                15.4 mV (2.45%)           deskew bank 1 high,       3.5 mV (0.55%)
+VDD    39.2                15.2 mV (2.41%)           deskew bank 1 high,       3.7 mV (0.59%)
                                                      (58.1, 127.8)
-VSS    39.8                17.2 mV (2.73%)           west edge, (3.2, 140.4)   1.7 mV (0.27%)
+VSS    39.2                17.2 mV (2.72%)           west edge, (8.1, 133.9)   1.7 mV (0.28%)
 ====== =================== ========================= ========================= =============================
 
-The current of each bump site is given in the IR view. The largest is 11.3 mA on
-VDD, at (10, 110), and 18.7 mA on VSS, at (60, 110). Each rail draws 63.2 mA in
+The current of each bump site is given in the IR view. The largest is 11.1 mA on
+VDD, at (10, 110), and 18.3 mA on VSS, at (60, 110). Each rail draws 62.2 mA in
 all.
 
 Clocks and port budgets

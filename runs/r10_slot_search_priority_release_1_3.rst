@@ -149,8 +149,81 @@ FF the view's rising setup arc is 3.65 ps smaller than that path needs, and
 its falling arc, whose worst path has no XNOR, agrees with flat timing within
 0.1 ps. A small block with an input through a full-adder chain, an XNOR and
 an AND gate into a register, on a propagated clock, gave views that agree
-with its flat timing exactly, so the fault was not reproduced, and its cause
-was not traced further. The miss stands in ``signoff/pending``.
+with its flat timing exactly.
+
+The view writer's full-adder arc
+--------------------------------
+
+The views of the release run on layout run 35 were timed again, flat and as
+views, for ``egress_ready`` alone. The view's pin capacitance includes the
+wire (0.9107 fF at FF, equal to the flat net's load), clock reconvergence
+pessimism is 0 on every path, and the XNOR made unate by case analysis leaves
+the gap, so neither the load nor the clock nor the XNOR explains it. The
+rising setup table matches, within 0.03 ps, the flat path with the full adder
+``_125183_`` taken from CI straight to SN, where flat timing goes from CI to
+CON and on to SN through the cell's own CON to SN arc:
+
+::
+
+    CI v -> CON ^ 16.629 ps, CON ^ -> SN v 8.632 ps    (flat, FF)
+    CI v -> SN v 21.620 ps                              (the view's path)
+    difference 3.641 ps, against the view's 3.651 ps
+
+At SS the detour is 7.06 ps, and the view's rising arc is 7.12 ps early
+(view 59.65, flat 52.53). The check showed 5.30 ps because it compared the
+worse of the two edges, and the falling arc was the view's worse there. The
+writer was run again with the CON to SN arc disabled on all 809 FAx1 cells
+and wrote the same Liberty, and flat timing with that arc disabled agrees
+with the view within 0.07 ps, so the writer does not use that arc. One FAx1
+reproduces the miss with 5 fF on CON and not with CON unloaded, which is why
+the small block above did not.
+
+Two changes follow. Synthesis and every layout stage bar FAx1 (among the LVT
+and SLVT cells only FAx1 and HAxp5, which was barred already, have two
+outputs, by a search of the slow Liberty files), and the port
+timing check compares the rising and falling edge of each port apart (review
+finding DR28). On the views of run 35 the check by edge reads:
+
+::
+
+    FAIL SS egress inputs setup rise: 1 ports, worst slack 52.5 ps flat, largest difference +7.12 ps at egress_ready (view 59.65, flat 52.53)
+    FAIL FF egress inputs setup rise: 1 ports, worst slack 69.3 ps flat, largest difference +3.68 ps at egress_ready (view 73.03, flat 69.35)
+
+Layout run 36
+-------------
+
+Run 36 is the flow of run 35 with FAx1 barred. Its detailed route left three
+markers (end-of-line spacing on M5) where ``wdata_in[32]`` and ``wdata_in[33]``
+of deskew bank 0 low reach the macro's west pin edge from drivers 35 um to
+the south, and the router's clean-up gave up on them. Routing the two nets
+again changed nothing (more nets than tracks at that spot). The eco stage now
+takes out the wires of every net whose guide passes within 1 um of a marker
+that is left, 64 nets here, and routes them again, which cleared all three in
+43 s, with setup and hold unchanged.
+
+================================ ================= =================
+Figure                           Run 35            Run 36
+================================ ================= =================
+cells after synthesis            79,531            80,566
+cells in the final netlist       93,035            91,122
+FAx1 cells                       809               0
+setup at SS (flow, global route) +32.51 ps         +49.14 ps
+setup at SS (flow, final)        +36.33 ps         +56.60 ps
+hold at FF (flow, final)         +9.75 ps          +6.72 ps
+global-route overflow            1                 1
+routing markers after the eco    0                 0 (3 before the rerouting)
+utilization, final               58.3%             57.9%
+SLVT share                       2.6%              2.7%
+power on the workload            94.96 mW          94.32 mW
+own drop, 2.0 mW a register file 2.45% / 2.73%     2.41% / 2.72%
+grid share M6 / M7               25.9% / 27.1%     25.9% / 27.1%
+port registers' clock latency    6.8 / 7.8 ps      10.6 / 10.2 ps
+port timing, view against flat   5.30 ps (failed)  0.81 ps, by edge
+================================ ================= =================
+
+Every own check of the final block passed on run 36, and each failed on its
+bad input. ``egress_ready`` now agrees within 0.05 ps (SS) and 0.10 ps (FF) on
+both edges.
 
 The static drop items
 ---------------------
@@ -178,3 +251,28 @@ RTL_PARAMETERS=CONTEXTS=10``): 88,845 cells, 25,819 of them registers, area
 16,912 um2, with the clock missed by 4 ps by synthesis's estimate. At
 CONTEXTS = 8 the same RTL gave 79,526 cells, so two contexts add about 4,660
 cells each.
+
+Sign-off of layout run 35
+-------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit f8f5474,
+with an empty HOME and no standard input, rebuilt run 35 exactly (setup
++36.33 ps, hold +9.75 ps) and ran the sign-off at version 1.6d in 101
+minutes:
+
+::
+
+    PASS  bench        16 of 16 items passed, 2373 s
+            note: the runs took 52 s in all; over 40 s makes gatesim and mutants slow
+    OPEN  ir           0 of 2 items passed, 4408 s
+            fail drop/VDD: 6.9529 % (at most 3), 43.8 mV at u_deskew_buffer.u_bank1_high.u_macro (58.072, 127.776) [open: tool: ...]
+            fail drop/VSS: 6.6729 % (at most 3), 42 mV at u_elastic_buffer.u_bank2_high.u_macro (204.142, 92.304) [open: tool: ...]
+    PASS  gatesim      24 of 24 items passed, 5199 s
+    PASS  mutants      2 of 2 items passed, 6062 s
+    SIGNOFF OPEN dfr (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, levels, faults, record
+
+The ``ir`` items, tried again at this version, read as before. The mutant
+check caught 28 of 30 draws and 18 of 20 in control logic, with survivors 12,
+21, 107 and 108 as listed above. The own checks that followed all passed
+except port timing (``port_timing: FAIL within 3 ps``), which is why this
+build was not released and run 36 was made.

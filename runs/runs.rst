@@ -31,6 +31,7 @@ Run   Stage reached                RTL      WNS ps  TNS ps   Hold ps Overflow  D
 33    synthesis, CONTEXTS = 10     3648859  -4      n/a      n/a     n/a       n/a    16,912    r10_slot_search_priority_release_1_3
 34    GDS, after ECO               3871fff  +36.3   0        +9.8    1         0      n/a       r10_slot_search_priority_release_1_3
 35    GDS, after ECO               32c1f70  +36.3   0        +9.8    1         0      n/a       r10_slot_search_priority_release_1_3
+36    GDS, after ECO               32c1f70  +56.6   0        +6.7    1         0      n/a       r10_slot_search_priority_release_1_3
 ===== ============================ ======== ======= ======== ======= ========= ====== ========= ====================================
 
 Runs 5, 6, 8, 10, 15, 16, 18 to 24 and 28b changed one setting each and are
@@ -40,8 +41,9 @@ elastic-buffer write fix. Run 31 is its flow on the RTL with packed arrays,
 and run 32, with each port's buffer at its pin, is the layout of release 1.2.
 Run 33's slack is synthesis's estimate. Run 34 takes the RTL with the slot
 search's priority for contexts with a Cm in force, and run 35, equal to it
-byte for byte, the RTL with the GMP assertions' reset guard as well. Run 35 is
-the layout of release 1.3.
+byte for byte, the RTL with the GMP assertions' reset guard as well. Run 36
+is run 35 with the FAx1 full adder barred, whose arc from CON to SN the timing
+views leave out, and it is the layout of release 1.3.
 
 Releases
 --------
@@ -55,7 +57,7 @@ Release Commit   Layout run Verdict                                Record
 1.0     e830eb6  29         SIGNOFF FAIL (``sdc``), ring overflow  r07_release_1_0
 1.1     f4eb92d  30         SIGNOFF FAIL (``rtl``, 746 registers)  r08_ring_overflow_and_release_1_1
 1.2     7d29b01  32         SIGNOFF OPEN, only ``ir`` (``tool:``)  r09_rtl_readings_port_cells_release_1_2
-1.3     787a978  35         see the README                         r10_slot_search_priority_release_1_3
+1.3     6667b4e  36         @@VERDICT@@ r10_slot_search_priority_release_1_3
 ======= ======== ========== ====================================== ====================================
 
 The RTL was frozen at commit 5cb8573. Later RTL changes, each with its reason:
@@ -63,3 +65,7 @@ d104c2d, the elastic-buffer write arbitration (ring overflow, DR24); 3648859,
 four registered arrays declared packed (the ``rtl`` failure of release 1.1,
 DR26); 3871fff, the slot search's priority (DV1); 9e73d67, the GMP
 assertions' reset guard (the all-ones start).
+
+A whole sign-off of commit f8f5474 (layout run 35) from a clean clone ended
+SIGNOFF OPEN with only ``ir`` open, but its own port timing check failed at
+``egress_ready``, so it was not released (runs record r10).

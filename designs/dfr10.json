@@ -1,0 +1,47 @@
+{
+  "top": "dfr10_top",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_2p_128x64.sv",
+    "rtl/lane_input.sv",
+    "rtl/lane_framer.sv",
+    "rtl/deskew_write.sv",
+    "rtl/deskew_buffer.sv",
+    "rtl/deskew_read.sv",
+    "rtl/otu4_descrambler.sv",
+    "rtl/fec_port.sv",
+    "rtl/otu4_overhead.sv",
+    "rtl/slot_labeller.sv",
+    "rtl/gmp_decision.sv",
+    "rtl/payload_compactor.sv",
+    "rtl/tributary_accumulator.sv",
+    "rtl/eb_write.sv",
+    "rtl/elastic_buffer.sv",
+    "rtl/eb_read.sv",
+    "rtl/lo_framer.sv",
+    "rtl/gfp_delineator.sv",
+    "rtl/context_state.sv",
+    "rtl/egress_packer.sv",
+    "rtl/apb_bridge.sv",
+    "rtl/register_file.sv",
+    "rtl/status_counters.sv",
+    "rtl/dfr_top.sv",
+    "rtl/dfr10_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "spec": "doc/specification.rst",
+  "model": "tb/dfr_model_pkg.sv",
+  "macros": ["fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/dfr10/config.mk", "sdc": ["constraints/dfr10_func.sdc"]},
+  "goal": {"figure": "bench_frame_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,152 @@
+# the ten-context level dfr10 (top dfr10_top): make -f dfr10.mk [stage]
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+
+BUILD := build/flow10
+STAMPS := $(BUILD)/stamps
+KIT := $(BUILD)/platform/asap7
+NETLIST := $(BUILD)/synth/dfr10_top.v
+ORFS_RESULTS := $(BUILD)/orfs/results/asap7/dfr10/base
+ORFS_LOGS := $(BUILD)/orfs/logs/asap7/dfr10/base
+ORFS_REPORTS := $(BUILD)/orfs/reports/asap7/dfr10/base
+FLOORPLAN_DEF := $(BUILD)/dfr10_floorplan.def
+PLACED_DEF := $(BUILD)/dfr10_placed.def
+LEVEL_CONFIG := signoff/dfr10.toml
+
+include tools/tools.mk
+include tools/dfr10.mk
+
+# NAME=VALUE words that override parameters of dfr10_top
+RTL_PARAMETERS ?=
+
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/dfr10.json"))["files"]))')
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/dfr10/config.mk) $(PNR_TOOL_VARS) \
+  SYNTH_NETLIST_FILES=$(abspath $(NETLIST))
+
+.PHONY: kit synth floorplan place constraints constraints-bad timing grid-share grid-share-bad ir-drop ir-drop-bad clean FORCE
+
+kit: $(STAMPS)/kit.done
+synth: $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+place: $(STAMPS)/place.done
+
+# reduced stack
+$(STAMPS)/kit.hash: FORCE
+	@flow/stage_hash.sh $@ flow/reduce_stack.py FLOW_HOME=$(FLOW_HOME)
+
+$(STAMPS)/kit.done: $(STAMPS)/kit.hash
+	$(PYTHON) flow/reduce_stack.py derive $(FLOW_HOME)/platforms/asap7 $(KIT) | tee $(BUILD)/kit.log
+	touch $@
+
+# synthesis
+$(STAMPS)/synth.hash: FORCE | $(STAMPS)/kit.done
+	@flow/stage_hash.sh $@ $(STAMPS)/kit.hash tools/synth_dfr10.tcl tools/dfr10.mk tools/tools.mk \
+	  constraints/dfr10_func.sdc constraints/dfr10.sdc $(RTL_FILES) 'RTL_PARAMETERS=$(RTL_PARAMETERS)'
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.hash
+	mkdir -p $(BUILD)/synth
+	$(SYNTH_RUN_DFR10) $(BUILD)/synth $(KIT) $(RTL_PARAMETERS) $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 \
+	  || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	grep -E 'FLOW-040|^wns|^tns' $(BUILD)/synth/synth.log
+	$(PYTHON) scripts/slvt_share.py $(NETLIST)
+	touch $@
+
+
+# floorplan: outline, scan swap, macros, taps and power grid
+FLOORPLAN_INPUTS := flow/dfr10/config.mk flow/dfr10/floorplan.mk flow/tracks.tcl flow/scan_swap.tcl \
+  flow/dfr10/macros.tcl flow/dfr10/pdn.tcl tools/tools.mk
+
+$(STAMPS)/floorplan.hash: FORCE | $(STAMPS)/synth.done
+	@flow/stage_hash.sh $@ $(STAMPS)/synth.hash $(NETLIST) $(FLOORPLAN_INPUTS)
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash
+	rm -rf $(ORFS_RESULTS)/[1-6]_* $(ORFS_LOGS)/[1-6]_*
+	$(ORFS) do-yosys do-1_synth do-floorplan
+	STAGE_ODB=$(ORFS_RESULTS)/2_floorplan.odb STAGE_DEF=$(FLOORPLAN_DEF) \
+	  $(PNR_SCRIPT) flow/write_def.tcl > $(BUILD)/floorplan_def.log
+	touch $@
+
+# placement: global placement, scan stitch, pins, resizing, detailed placement
+PLACE_INPUTS := flow/dfr10/place.mk flow/dfr10/density.tcl flow/global_place_post.tcl flow/scan_stitch.tcl \
+  flow/pins.tcl
+
+$(STAMPS)/place.hash: FORCE | $(STAMPS)/floorplan.done
+	@flow/stage_hash.sh $@ $(STAMPS)/floorplan.hash $(PLACE_INPUTS)
+
+$(STAMPS)/place.done: $(STAMPS)/place.hash
+	rm -rf $(ORFS_RESULTS)/3_*
+	$(ORFS) do-place
+	STAGE_ODB=$(ORFS_RESULTS)/3_place.odb STAGE_DEF=$(PLACED_DEF) \
+	  $(PNR_SCRIPT) flow/write_def.tcl > $(BUILD)/place_def.log
+	touch $@
+
+# the constraints on the synthesized netlist, and on one whose apb bridge has
+# another name, where the crossing exceptions must stop the read
+READ_CONSTRAINTS = PLATFORM_DIR=$(abspath $(KIT)) SDC=constraints/dfr10_func.sdc $(PNR_SCRIPT) flow/dfr10/read_constraints.tcl
+
+constraints: $(STAMPS)/synth.done
+	NETLIST=$(NETLIST) $(READ_CONSTRAINTS) > $(BUILD)/constraints.log 2>&1 || { tail -5 $(BUILD)/constraints.log; exit 1; }
+	grep -q '^constraints: read' $(BUILD)/constraints.log
+
+constraints-bad: $(STAMPS)/synth.done
+	sed 's/u_apb_bridge/u_apb_port/g' $(NETLIST) > $(BUILD)/bad_bridge.v
+	if NETLIST=$(BUILD)/bad_bridge.v $(READ_CONSTRAINTS) > $(BUILD)/bad_bridge.log 2>&1; then \
+	  echo "the constraints read a netlist without the apb bridge"; exit 1; fi
+	grep 'no apb bridge registers' $(BUILD)/bad_bridge.log
+
+# checks of the placed block
+timing: $(STAMPS)/place.done
+	STAGE_ODB=$(ORFS_RESULTS)/3_place.odb PLATFORM_DIR=$(abspath $(KIT)) \
+	  $(PNR_SCRIPT) flow/dfr10/report_timing.tcl > $(BUILD)/placed_timing.rpt 2>&1
+	grep -E '^(wns|tns|worst slack)' $(BUILD)/placed_timing.rpt
+
+grid-share: $(STAMPS)/place.done
+	$(PYTHON) scripts/grid_share.py --def $(PLACED_DEF) --kit $(KIT)
+
+grid-share-bad: $(STAMPS)/place.done
+	sed -f tests/cases/grid_wide_straps.sed $(PLACED_DEF) > $(BUILD)/bad_straps.def
+	if $(PYTHON) scripts/grid_share.py --def $(BUILD)/bad_straps.def --kit $(KIT) > $(BUILD)/bad_straps.log; then \
+	  echo "grid_share passed 6 um straps"; exit 1; fi
+	cat $(BUILD)/bad_straps.log
+
+# static drop of the placed block with each register file at 2.0 mW. No
+# workload has run on dfr10 yet, so the cells take the timer's spread of
+# power, scaled to 22.2 mW: dfr's 19.8 mW of cells on the workload (layout
+# run 35) times 89,203 / 79,531 cells after synthesis.
+CELL_POWER_MW := 22.2
+PLACED_POWER := $(BUILD)/power/placed_instances.tsv
+IR_PLACED := $(BUILD)/ir_placed
+
+$(PLACED_POWER): $(STAMPS)/place.done scripts/instance_power.tcl
+	mkdir -p $(dir $@)
+	STAGE_ODB=$(ORFS_RESULTS)/3_place.odb PLATFORM_DIR=$(abspath $(KIT)) SDC=constraints/dfr10_func.sdc \
+	  ACTIVITY=0.1 CELL_POWER_MW=$(CELL_POWER_MW) POWER_TSV=$@ \
+	  $(PNR_SCRIPT) scripts/instance_power.tcl > $(BUILD)/power/placed.log 2>&1 || { tail -5 $(BUILD)/power/placed.log; exit 1; }
+	grep '^instance power' $(BUILD)/power/placed.log
+
+ir-drop: $(PLACED_POWER)
+	mkdir -p $(IR_PLACED)
+	$(PYTHON) scripts/bump_sources.py --config $(LEVEL_CONFIG) --out $(IR_PLACED) --supply 0.63
+	STAGE_ODB=$(ORFS_RESULTS)/3_place.odb PLATFORM_DIR=$(abspath $(KIT)) SOURCES=$(IR_PLACED) POWER_TSV=$(PLACED_POWER) \
+	  MACRO_W=0.002 LIMIT_PCT=3 SUPPLY=0.63 $(PNR_SCRIPT) scripts/ir_drop.tcl > $(BUILD)/ir_placed.log 2>&1 \
+	  || { grep -E '^(PASS|FAIL|total)|ir_drop|Error' $(BUILD)/ir_placed.log; exit 1; }
+	grep -E '^(PASS|FAIL|total)|ir_drop' $(BUILD)/ir_placed.log
+
+ir-drop-bad: $(PLACED_POWER)
+	mkdir -p $(IR_PLACED)
+	$(PYTHON) scripts/bump_sources.py --config $(LEVEL_CONFIG) --out $(IR_PLACED) --supply 0.63
+	$(PYTHON) tests/cases/power_tenfold.py $(PLACED_POWER) $(BUILD)/power/bad_power.tsv
+	if STAGE_ODB=$(ORFS_RESULTS)/3_place.odb PLATFORM_DIR=$(abspath $(KIT)) SOURCES=$(IR_PLACED) \
+	  POWER_TSV=$(BUILD)/power/bad_power.tsv MACRO_W=0.002 LIMIT_PCT=3 SUPPLY=0.63 \
+	  $(PNR_SCRIPT) scripts/ir_drop.tcl > $(BUILD)/bad_ir_placed.log 2>&1; then \
+	  echo "ir_drop passed ten times the power"; exit 1; fi
+	grep -E '^FAIL' $(BUILD)/bad_ir_placed.log
+
+clean:
+	rm -rf $(BUILD)

@@ -67,13 +67,13 @@ place_column $register_files u_deskew_buffer 1 \
 # elastic buffer
 # three columns in the east, centred in height, between the accumulator band
 # and a 10 um egress strip at the east edge. Bank 2 faces west and bank 1
-# east into one 20 um channel that holds the logic of both; bank 0 faces
-# east into a 12.5 um channel of its own, with bank 1's back on its far side.
+# east into one 22 um channel that holds the logic of both; bank 0 faces
+# east into a 15 um channel of its own, with bank 1's back on its far side.
 set egress_strip 10.0
 set elastic_y [snap [expr {$core_y + 0.5 * ($core_height - 2 * $macro_height) + 2.0}] $row_height]
 set bank2_x [expr {$core_x + [pin_edge [expr {$core_x + $core_width - $egress_strip - $macro_width - 2.0}]]}]
-set bank1_x [expr {$core_x + [snap [expr {[pin_edge [expr {$bank2_x - 20.0}]] - $macro_width}] $site_width]}]
-set bank0_x [expr {$core_x + [snap [expr {[pin_edge [expr {$bank1_x - 12.5}]] - $macro_width}] $site_width]}]
+set bank1_x [expr {$core_x + [snap [expr {[pin_edge [expr {$bank2_x - 22.0}]] - $macro_width}] $site_width]}]
+set bank0_x [expr {$core_x + [snap [expr {[pin_edge [expr {$bank1_x - 15.0}]] - $macro_width}] $site_width]}]
 place_column $register_files u_elastic_buffer 2 $bank2_x $elastic_y R0 $macro_height
 place_column $register_files u_elastic_buffer 1 $bank1_x $elastic_y MY $macro_height
 place_column $register_files u_elastic_buffer 0 $bank0_x $elastic_y MY $macro_height

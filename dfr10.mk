@@ -29,12 +29,14 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/dfr10/config.mk) $(PNR_TOOL_VARS) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST))
 
-.PHONY: kit synth floorplan place constraints constraints-bad timing grid-share grid-share-bad ir-drop ir-drop-bad clean FORCE
+.PHONY: kit synth floorplan place cts grt congestion constraints constraints-bad timing grid-share grid-share-bad ir-drop ir-drop-bad clean FORCE
 
 kit: $(STAMPS)/kit.done
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
+cts: $(STAMPS)/cts.done
+grt: $(STAMPS)/grt.done
 
 # reduced stack
 $(STAMPS)/kit.hash: FORCE
@@ -85,6 +87,39 @@ $(STAMPS)/place.done: $(STAMPS)/place.hash
 	STAGE_ODB=$(ORFS_RESULTS)/3_place.odb STAGE_DEF=$(PLACED_DEF) \
 	  $(PNR_SCRIPT) flow/write_def.tcl > $(BUILD)/place_def.log
 	touch $@
+
+# clock tree: the tree, register files onto it, repair against the built tree
+CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
+
+$(STAMPS)/cts.hash: FORCE | $(STAMPS)/place.done
+	@flow/stage_hash.sh $@ $(STAMPS)/place.hash $(CTS_INPUTS)
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash
+	rm -rf $(ORFS_RESULTS)/[4-6]_* $(ORFS_LOGS)/[4-6]_* $(ORFS_REPORTS)/[4-6]_*
+	$(ORFS) do-cts
+	grep -E '^(timing|after|tns|wns|worst)' $(ORFS_LOGS)/4_1_cts.log || true
+	touch $@
+
+# global route with repair on its wires; overflow and timing are judged here
+GRT_INPUTS := flow/grt.mk flow/grt_pre.tcl flow/grt_post.tcl flow/timing_summary.tcl
+
+$(STAMPS)/grt.hash: FORCE | $(STAMPS)/cts.done
+	@flow/stage_hash.sh $@ $(STAMPS)/cts.hash $(GRT_INPUTS)
+
+$(STAMPS)/grt.done: $(STAMPS)/grt.hash
+	rm -rf $(ORFS_RESULTS)/[5-6]_* $(ORFS_LOGS)/[5-6]_* $(ORFS_REPORTS)/[5-6]_*
+	$(ORFS) do-grt
+	grep -E '^timing global route|^\[INFO GRT-0096\]|Total overflow|overflow' $(ORFS_LOGS)/5_1_grt.log | tail -12
+	touch $@
+
+# where the global routes crowd, by tile
+GRT_DEF := $(BUILD)/dfr10_grt.def
+
+congestion: $(STAMPS)/grt.done
+	STAGE_ODB=$(ORFS_RESULTS)/5_1_grt.odb STAGE_DEF=$(GRT_DEF) $(PNR_SCRIPT) flow/write_def.tcl > $(BUILD)/grt_def.log
+	$(PYTHON) scripts/congestion_map.py --def $(GRT_DEF) --guide $(ORFS_RESULTS)/route.guide --kit $(KIT) \
+	  | tee $(BUILD)/congestion_map.txt
+	grep -E 'GRT-9010|GRT-9011' $(ORFS_LOGS)/5_1_grt.log | tail -2
 
 # the constraints on the synthesized netlist, and on one whose apb bridge has
 # another name, where the crossing exceptions must stop the read

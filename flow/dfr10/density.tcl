@@ -29,3 +29,11 @@ if {$east - $west < 10.0} {
 }
 create_blockage -region [list $west $south $east $north] -max_density $accumulator_density
 utl::info FLW 930 "accumulator band $west $south $east $north at $accumulator_density%"
+
+# the compactors and accumulators also fill the strip above the elastic
+# buffer, between the gmp and the banks, so it takes the same limit
+set strip_south [expr {$north + $::env(MACRO_KEEPOUT_Y)}]
+set strip_north [expr {[$core yMax] / double($dbu)}]
+set strip_east [expr {[$core xMax] / double($dbu)}]
+create_blockage -region [list $west $strip_south $strip_east $strip_north] -max_density $accumulator_density
+utl::info FLW 933 "accumulator strip $west $strip_south $strip_east $strip_north at $accumulator_density%"

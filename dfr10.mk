@@ -107,7 +107,7 @@ $(STAMPS)/grt.hash: FORCE | $(STAMPS)/cts.done
 	@flow/stage_hash.sh $@ $(STAMPS)/cts.hash $(GRT_INPUTS)
 
 $(STAMPS)/grt.done: $(STAMPS)/grt.hash
-	rm -rf $(ORFS_RESULTS)/[5-6]_* $(ORFS_LOGS)/[5-6]_* $(ORFS_REPORTS)/[5-6]_*
+	rm -rf $(ORFS_RESULTS)/[5-6]_* $(ORFS_LOGS)/[5-6]_* $(ORFS_REPORTS)/[5-6]_* $(ORFS_REPORTS)/congestion*
 	$(ORFS) do-grt
 	grep -E '^timing global route|^\[INFO GRT-0096\]|Total overflow|overflow' $(ORFS_LOGS)/5_1_grt.log | tail -12
 	touch $@

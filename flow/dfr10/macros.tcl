@@ -48,7 +48,7 @@ set m5_gap_centre [expr {$::env(GRID_M5_OFFSET) + 0.312 + ($m5_pitch - 0.312) / 
 proc pin_edge {x {rounding round}} {
   set base [expr {$::core_x + $::m5_gap_centre}]
   set pairs [expr {($x - $base) / $::m5_pitch}]
-  set pairs [expr {$rounding eq "ceil" ? ceil($pairs) : round($pairs)}]
+  set pairs [expr {$rounding eq "ceil" ? ceil($pairs) : $rounding eq "floor" ? floor($pairs) : round($pairs)}]
   snap [expr {$base + $pairs * $::m5_pitch - $::core_x}] $::site_width
 }
 
@@ -67,16 +67,18 @@ place_column $register_files u_deskew_buffer 1 \
 # elastic buffer
 # three columns in the east, centred in height, between the accumulator band
 # and a 10 um egress strip at the east edge. Bank 2 faces west and bank 1
-# east into one 22 um channel that holds the logic of both; bank 0 faces
-# east into a 15 um channel of its own, with bank 1's back on its far side.
+# east into one 22 um channel that holds the logic of both. Bank 0 stands
+# back to back with bank 1 and faces west into the accumulator band, since
+# facing east it made the band's words cross it on M6, the only horizontal
+# layer open over a column.
 set egress_strip 10.0
 set elastic_y [snap [expr {$core_y + 0.5 * ($core_height - 2 * $macro_height) + 2.0}] $row_height]
 set bank2_x [expr {$core_x + [pin_edge [expr {$core_x + $core_width - $egress_strip - $macro_width - 2.0}]]}]
 set bank1_x [expr {$core_x + [snap [expr {[pin_edge [expr {$bank2_x - 22.0}]] - $macro_width}] $site_width]}]
-set bank0_x [expr {$core_x + [snap [expr {[pin_edge [expr {$bank1_x - 15.0}]] - $macro_width}] $site_width]}]
+set bank0_x [expr {$core_x + [pin_edge [expr {$bank1_x - 2.0 - $macro_width}] floor]}]
 place_column $register_files u_elastic_buffer 2 $bank2_x $elastic_y R0 $macro_height
 place_column $register_files u_elastic_buffer 1 $bank1_x $elastic_y MY $macro_height
-place_column $register_files u_elastic_buffer 0 $bank0_x $elastic_y MY $macro_height
+place_column $register_files u_elastic_buffer 0 $bank0_x $elastic_y R0 $macro_height
 
 foreach name $register_files {
   set inst [$block findInst $name]

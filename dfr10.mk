@@ -15,6 +15,8 @@ ORFS_LOGS := $(BUILD)/orfs/logs/asap7/dfr10/base
 ORFS_REPORTS := $(BUILD)/orfs/reports/asap7/dfr10/base
 FLOORPLAN_DEF := $(BUILD)/dfr10_floorplan.def
 PLACED_DEF := $(BUILD)/dfr10_placed.def
+FINAL_DEF := $(BUILD)/dfr10_final.def
+FINAL_NETLIST := $(BUILD)/dfr10_final.v
 LEVEL_CONFIG := signoff/dfr10.toml
 
 include tools/tools.mk
@@ -29,7 +31,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/dfr10/config.mk) $(PNR_TOOL_VARS) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST))
 
-.PHONY: kit synth floorplan place cts grt congestion constraints constraints-bad timing grid-share grid-share-bad ir-drop ir-drop-bad clean FORCE
+.PHONY: kit synth floorplan place cts grt route eco final congestion constraints constraints-bad timing grid-share grid-share-bad ir-drop ir-drop-bad clean FORCE
 
 kit: $(STAMPS)/kit.done
 synth: $(STAMPS)/synth.done
@@ -37,6 +39,9 @@ floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
 grt: $(STAMPS)/grt.done
+route: $(STAMPS)/route.done
+eco: $(STAMPS)/eco.done
+final: $(STAMPS)/final.done
 
 # reduced stack
 $(STAMPS)/kit.hash: FORCE
@@ -110,6 +115,51 @@ $(STAMPS)/grt.done: $(STAMPS)/grt.hash
 	rm -rf $(ORFS_RESULTS)/[5-6]_* $(ORFS_LOGS)/[5-6]_* $(ORFS_REPORTS)/[5-6]_* $(ORFS_REPORTS)/congestion*
 	$(ORFS) do-grt
 	grep -E '^timing global route|^\[INFO GRT-0096\]|Total overflow|overflow' $(ORFS_LOGS)/5_1_grt.log | tail -12
+	touch $@
+
+# detailed route and antenna repair; the router's own result is kept for the eco
+ROUTE_INPUTS := flow/route.mk tools/route_post.tcl
+
+$(STAMPS)/route.hash: FORCE | $(STAMPS)/grt.done
+	@flow/stage_hash.sh $@ $(STAMPS)/grt.hash $(ROUTE_INPUTS)
+
+$(STAMPS)/route.done: $(STAMPS)/route.hash
+	rm -rf $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route* $(ORFS_RESULTS)/6_*
+	$(ORFS) do-5_2_route
+	cp $(ORFS_RESULTS)/5_2_route.odb $(ORFS_RESULTS)/5_2_route_drt.odb
+	grep -E '^timing detailed route|violations are left|Number of violations' $(ORFS_LOGS)/5_2_route.log | tail -3
+	touch $@
+
+# eco: setup, hold and slew repair on extracted wires, rerouted
+ECO_INPUTS := flow/eco.mk tools/eco.tcl
+
+$(STAMPS)/eco.hash: FORCE | $(STAMPS)/route.done
+	@flow/stage_hash.sh $@ $(STAMPS)/route.hash $(ECO_INPUTS)
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash
+	rm -f $(ORFS_RESULTS)/5_2_route.odb $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route* $(ORFS_RESULTS)/6_*
+	$(ORFS) run RUN_SCRIPT=$(abspath tools/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	grep -E "^timing|markers left|FLW-0952" $(ORFS_LOGS)/5_4_eco.log
+	grep -q '^eco: done' $(ORFS_LOGS)/5_4_eco.log
+	touch $@
+
+# fillers, final netlist, DEF and extraction with each corner's report
+FINAL_INPUTS := flow/finish.mk flow/final_post.tcl
+
+$(STAMPS)/final.hash: FORCE | $(STAMPS)/eco.done
+	@flow/stage_hash.sh $@ $(STAMPS)/eco.hash $(FINAL_INPUTS)
+
+$(STAMPS)/final.done: $(STAMPS)/final.hash
+	rm -rf $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route* $(ORFS_RESULTS)/6_*
+	if grep -q FLW-0952 $(ORFS_LOGS)/5_4_eco.log; then \
+	  echo "final: the routed layout has shorts, which extraction refuses; the report takes estimates"; \
+	  $(ORFS) RCX_RULES= do-5_3_fillcell do-5_route do-5_route.sdc do-finish; \
+	else \
+	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish; \
+	fi
+	cp $(ORFS_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(ORFS_RESULTS)/6_final.v $(FINAL_NETLIST)
+	grep -E '^timing final' $(ORFS_LOGS)/6_report.log
 	touch $@
 
 # where the global routes crowd, by tile

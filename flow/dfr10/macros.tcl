@@ -27,9 +27,31 @@ proc snap {value step} {
   expr {round($value / $step) * $step}
 }
 
+# M5 tracks at the pin edges
+# with an M5 track 0.006 um inside bank 0's pin edge the router found no
+# clean way onto the M4 pins, and left 986 markers along that edge. A column
+# moves by whole sites until the first M5 track inside its pin edge lies at
+# least 0.018 um in, as at the columns that routed clean.
+set m5_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+set track_origin [expr {[lindex $m5_tracks 0] / double($dbu)}]
+set track_pitch [expr {([lindex $m5_tracks 1] - [lindex $m5_tracks 0]) / double($dbu)}]
+proc clear_of_tracks {x orientation} {
+  foreach shift {0 -1 1 -2 2 -3 3 -4 4} {
+    set left [expr {$x + $shift * $::site_width}]
+    set edge [expr {$orientation eq "R0" ? $left : $left + $::macro_width}]
+    set phase [expr {round(1e6 * fmod($edge - $::track_origin + 1000 * $::track_pitch, $::track_pitch)) / 1e6}]
+    set inside [expr {$orientation eq "MY" ? $phase : $phase == 0 ? 0.0 : $::track_pitch - $phase}]
+    if {$inside >= 0.018 - 1e-6} {
+      return $left
+    }
+  }
+  utl::error FLW 903 "no site near x = $x keeps the M5 tracks clear of the pin edge"
+}
+
 # a column holds one bank, low half below and high half above, upright with
 # its pins on the edge that faces its logic (R0 west, MY east)
 proc place_column {instances unit bank x y orientation height} {
+  set x [clear_of_tracks $x $orientation]
   foreach half {low high} {
     set name [lsearch -inline -glob $instances "*${unit}*u_bank${bank}_${half}*"]
     if {$name eq ""} {

@@ -31,7 +31,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/dfr10/config.mk) $(PNR_TOOL_VARS) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST))
 
-.PHONY: kit synth floorplan place cts grt route eco final congestion constraints constraints-bad timing grid-share grid-share-bad ir-drop ir-drop-bad clean FORCE
+.PHONY: kit synth floorplan place cts grt route eco final congestion constraints constraints-bad timing grid-share grid-share-bad ir-drop ir-drop-bad ir-drop-final clean FORCE
 
 kit: $(STAMPS)/kit.done
 synth: $(STAMPS)/synth.done
@@ -222,6 +222,25 @@ ir-drop: $(PLACED_POWER)
 	  MACRO_W=0.002 LIMIT_PCT=3 SUPPLY=0.63 $(PNR_SCRIPT) scripts/ir_drop.tcl > $(BUILD)/ir_placed.log 2>&1 \
 	  || { grep -E '^(PASS|FAIL|total)|ir_drop|Error' $(BUILD)/ir_placed.log; exit 1; }
 	grep -E '^(PASS|FAIL|total)|ir_drop' $(BUILD)/ir_placed.log
+
+# the same on the final block, hold buffers and fillers included
+FINAL_POWER := $(BUILD)/power/final_instances.tsv
+IR_FINAL := $(BUILD)/ir_final
+
+$(FINAL_POWER): $(STAMPS)/final.done scripts/instance_power.tcl
+	mkdir -p $(dir $@)
+	STAGE_ODB=$(ORFS_RESULTS)/6_final.odb PLATFORM_DIR=$(abspath $(KIT)) SDC=constraints/dfr10_func.sdc \
+	  ACTIVITY=0.1 CELL_POWER_MW=$(CELL_POWER_MW) POWER_TSV=$@ \
+	  $(PNR_SCRIPT) scripts/instance_power.tcl > $(BUILD)/power/final.log 2>&1 || { tail -5 $(BUILD)/power/final.log; exit 1; }
+	grep '^instance power' $(BUILD)/power/final.log
+
+ir-drop-final: $(FINAL_POWER)
+	mkdir -p $(IR_FINAL)
+	$(PYTHON) scripts/bump_sources.py --config $(LEVEL_CONFIG) --out $(IR_FINAL) --supply 0.63
+	STAGE_ODB=$(ORFS_RESULTS)/6_final.odb PLATFORM_DIR=$(abspath $(KIT)) SOURCES=$(IR_FINAL) POWER_TSV=$(FINAL_POWER) \
+	  MACRO_W=0.002 LIMIT_PCT=3 SUPPLY=0.63 $(PNR_SCRIPT) scripts/ir_drop.tcl > $(BUILD)/ir_final.log 2>&1 \
+	  || { grep -E '^(PASS|FAIL|total)|ir_drop|Error' $(BUILD)/ir_final.log; exit 1; }
+	grep -E '^(PASS|FAIL|total)|ir_drop' $(BUILD)/ir_final.log
 
 ir-drop-bad: $(PLACED_POWER)
 	mkdir -p $(IR_PLACED)

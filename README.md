@@ -171,6 +171,43 @@ runs each step.
 on eight cores while the own checks of the release 1.2 run used the others; on
 the full machine an earlier commit took 17.0 minutes.
 
+## Ten-context level
+
+The level `dfr10` is the same block with ten contexts, for a line port that
+serves a 10x10G muxponder (ten ODU2 over all 80 slots). Its top `dfr10_top`
+(`rtl/dfr10_top.sv`) holds `dfr_top` as `u_dfr` with CONTEXTS = 10 and 44 scan
+chains, so its views carry a cell name of their own. It has its own design file
+(`designs/dfr10.json`, whose testbench part is still to come), constraints
+(`constraints/dfr10_func.sdc` and `dfr10_shift.sdc`, which source
+`constraints/dfr10.sdc`), flow settings (`flow/dfr10/`), sign-off
+configuration (`signoff/dfr10.toml`, with the locked `dfr10.limits.toml`) and
+build folder (`build/flow10`). The stages of `dfr` hash none of these files.
+
+`make -f dfr10.mk final` builds the level from synthesis to the final layout,
+redoing a stage only when its inputs change. `ir-drop`, `ir-drop-final`,
+`grid-share`, `congestion` and `constraints` check it, and `ir-drop-bad`,
+`grid-share-bad` and `constraints-bad` show the checks failing on bad inputs.
+The figures below come from one such build (6.5 minutes on eight threads; one
+thread gives the same layout byte for byte).
+
+| Figure | Value |
+|---|---|
+| Cells after synthesis | 89,203 (10 macros), 25,819 flops: 25,735 on `clk` (43 chains), 84 on `pclk` (one chain) |
+| Outline | die 232.63 x 155.81 um (1.493 : 1), core 1.08 um inside, 48% at the floorplan |
+| Bumps | first VDD column and first row at (16.3, 27.9) um, centred on the die |
+| Grid share | M6 28.4%, M7 27.2% (M6 straps every 2.16 um) |
+| Static drop, 2.0 mW a register file | placed: VDD 2.04%, VSS 2.52%; final: VDD 2.05%, VSS 2.53% (estimates) |
+| Global route | no overflow, setup +48.0 ps at SS, hold +10.0 ps at FF |
+| Detailed route | 0 markers |
+| Final, extracted | setup +55.2 ps at SS, hold +9.7 ps at FF, TNS 0 |
+| Cells, final netlist | 104,730, SLVT 2.6% |
+
+The drop figures rest on an estimate of the cells' power: the timer's spread
+over the cells at an input activity of 0.1, scaled to 22.2 mW (the 19.8 mW of
+`dfr`'s cells on the workload, times the ratio of cells after synthesis),
+since no workload has run on `dfr10` yet. The outline is not frozen, and no
+whole sign-off has run on `dfr10`.
+
 ## Documents
 
 - `doc/specification.rst`: the design, units, pipeline, memories, clocks,

@@ -44,7 +44,7 @@
     "data": [],
     "seconds": 20,
     "timescale": "1ns/1ps",
-    "defines": ["DFR10"],
+    "defines": ["DFR10", "DFR_SCAN_CHAINS=44"],
     "plusargs": [
       "+test=workload",
       "+test=lanes",
@@ -64,7 +64,7 @@
   "model": "tb/dfr_model_pkg.sv",
   "macros": ["fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": null,
+  "flow": {"config": "flow/dfr10/config.mk", "sdc": ["constraints/dfr10_func.sdc"]},
   "goal": {"figure": "bench_frame_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -28,7 +28,7 @@ foreach vt {LVT SLVT} {
 read_liberty $lib_dir/fakeregfile_128x64.lib
 
 # barred cells, as for dfr
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* FAx1_ASAP7*}
 
 # registers keep their names, under the prefix u_dfr
 set_register_policy keep

@@ -25,7 +25,7 @@ export GDS_ALLOW_EMPTY = fake.*
 # the platform sets its tracks and barred cells after this file is read,
 # hence the overrides. DFFHQx4 is barred as it has no scan twin.
 override export MAKE_TRACKS = $(FLOW_DIR)tracks.tcl
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* FAx1_ASAP7*
 
 # routing layers
 export MIN_ROUTING_LAYER = M2

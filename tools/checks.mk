@@ -119,9 +119,8 @@ bench-ones:
 	(( total > 0 && passed == total ))
 
 # The bench of one level, every run that its design file lists, from one
-# build with the RTL's assertions. bench10 is that of dfr10; until
-# rtl/dfr10_top.sv is in the checkout, RTL_DIR must name a folder that holds
-# it beside the rest of the RTL. Each run must end with BENCH PASS and exit 0.
+# build with the RTL's assertions. bench10 is that of dfr10. Each run must end
+# with BENCH PASS and exit 0.
 BENCH_DIR ?= build/bench
 BENCH_JOBS ?= 2
 BENCH_SECONDS ?= 300

@@ -471,6 +471,13 @@ ci-flow: $(STAMPS)/place.done
 	done
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad equiv
 
+# the ten-context level's design check and its testbench runs, on its own kit
+.PHONY: ci-dfr10
+ci-dfr10:
+	$(MAKE) --no-print-directory -f dfr10.mk kit
+	signoff run signoff/dfr10.toml --only design -j 1 --out build/signoff-ci-dfr10
+	$(MAKE) --no-print-directory bench10 JOBS=2
+
 clean:
 	rm -rf $(BUILD)
 
@@ -483,8 +490,9 @@ CI_CORES ?= $(shell nproc)
 # beside the flow. The early sign-off follows the flow on its cores, six at
 # least, because it times both modes at three corners at once, and the source
 # checks take the other cores (two at least). The bench's runs from all ones,
-# with the RTL's assertions, run beside them on two more. A failed part's log
-# is printed once every part has ended.
+# with the RTL's assertions, run beside them on two more, and the ten-context
+# level's design check and bench on two others. A failed part's log is printed
+# once every part has ended.
 CI_EARLY_CORES := 6
 
 ci: $(STAMPS)/kit.done
@@ -498,6 +506,7 @@ ci: $(STAMPS)/kit.done
 	  --out build/signoff-ci; \
 	start layout $(MAKE) --no-print-directory ci-flow; \
 	start bench-ones $(MAKE) --no-print-directory bench-ones; \
+	start dfr10 $(MAKE) --no-print-directory ci-dfr10; \
 	while (($${#parts[@]})); do \
 	  wait -n -p id "$${!parts[@]}" && result=passed || result=failed; \
 	  name=$${parts[$$id]}; unset "parts[$$id]"; \

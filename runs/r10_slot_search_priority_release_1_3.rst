@@ -276,3 +276,37 @@ check caught 28 of 30 draws and 18 of 20 in control logic, with survivors 12,
 21, 107 and 108 as listed above. The own checks that followed all passed
 except port timing (``port_timing: FAIL within 3 ps``), which is why this
 build was not released and run 36 was made.
+
+Release 1.3
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 6667b4e,
+with an empty HOME and no standard input, rebuilt layout run 36 exactly (the
+same final DEF, setup +56.60 ps and hold +6.72 ps in the flow) and ran the
+sign-off in 112 minutes:
+
+::
+
+    PASS  slack        36 of 36 items passed, 2769 s
+    PASS  rtl          7 of 7 items passed, 3581 s
+    OPEN  ir           0 of 2 items passed, 4829 s
+            fail drop/VDD: 6.9227 % (at most 3), 43.6 mV at u_deskew_buffer.u_bank1_high.u_macro (58.072, 127.776) [open: tool: ...]
+            fail drop/VSS: 6.6837 % (at most 3), 42.1 mV at u_elastic_buffer.u_bank2_high.u_macro (204.142, 92.304) [open: tool: ...]
+    PASS  gatesim      24 of 24 items passed, 6196 s
+    PASS  mutants      2 of 2 items passed, 6718 s
+    SIGNOFF OPEN dfr (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, levels, faults, record
+
+========================== ============================
+Figure                     Release 1.3 run
+========================== ============================
+setup slack, SS            +61.4 ps
+hold slack                 +7.0 ps
+cells after synthesis      80,556 (91,122 placed)
+power on the workload      94.32 mW
+lines and branches covered 99.4%, 98.8%
+mutants caught             28 of 30, 18 of 20 in control
+testbench runs             55 s in all
+========================== ============================
+
+The survivors are draws 12, 21, 107 and 108, as on run 35. ``runs/signoff.csv``
+holds the figures of this run.

@@ -32,6 +32,11 @@ Run   Stage reached                RTL      WNS ps  TNS ps   Hold ps Overflow  D
 34    GDS, after ECO               3871fff  +36.3   0        +9.8    1         0      n/a       r10_slot_search_priority_release_1_3
 35    GDS, after ECO               32c1f70  +36.3   0        +9.8    1         0      n/a       r10_slot_search_priority_release_1_3
 36    GDS, after ECO               32c1f70  +56.6   0        +6.7    1         0      n/a       r10_slot_search_priority_release_1_3
+37    placement, dfr10, ideal      ff729be  +17.0   n/a      +6.1    n/a       n/a    n/a       r11_ten_context_level
+38    global route, dfr10          ff729be  +35.2   0        +10.0   5         n/a    n/a       r11_ten_context_level
+39    global route, dfr10          ff729be  +38.9   0        +10.0   5         n/a    n/a       r11_ten_context_level
+40    global route, dfr10          ff729be  +43.2   0        +10.0   0         n/a    n/a       r11_ten_context_level
+41    GDS, after ECO, dfr10        ff729be  +55.2   0        +9.7    0         0      n/a       r11_ten_context_level
 ===== ============================ ======== ======= ======== ======= ========= ====== ========= ====================================
 
 Runs 5, 6, 8, 10, 15, 16, 18 to 24 and 28b changed one setting each and are
@@ -43,7 +48,9 @@ Run 33's slack is synthesis's estimate. Run 34 takes the RTL with the slot
 search's priority for contexts with a Cm in force, and run 35, equal to it
 byte for byte, the RTL with the GMP assertions' reset guard as well. Run 36
 is run 35 with the FAx1 full adder barred, whose arc from CON to SN the timing
-views leave out, and it is the layout of release 1.3.
+views leave out, and it is the layout of release 1.3. Runs 37 to 41 are the
+level ``dfr10`` (CONTEXTS = 10, RTL 32c1f70 under the wrapper of ff729be),
+whose flow commits each record names.
 
 Releases
 --------
@@ -57,7 +64,7 @@ Release Commit   Layout run Verdict                                Record
 1.0     e830eb6  29         SIGNOFF FAIL (``sdc``), ring overflow  r07_release_1_0
 1.1     f4eb92d  30         SIGNOFF FAIL (``rtl``, 746 registers)  r08_ring_overflow_and_release_1_1
 1.2     7d29b01  32         SIGNOFF OPEN, only ``ir`` (``tool:``)  r09_rtl_readings_port_cells_release_1_2
-1.3     6667b4e  36         @@VERDICT@@ r10_slot_search_priority_release_1_3
+1.3     6667b4e  36         SIGNOFF OPEN, only ``ir`` (``tool:``)  r10_slot_search_priority_release_1_3
 ======= ======== ========== ====================================== ====================================
 
 The RTL was frozen at commit 5cb8573. Later RTL changes, each with its reason:

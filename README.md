@@ -22,7 +22,8 @@ facing their logic, and the placed cells coloured by unit.
 alone.** Release 1.3 is commit 6667b4e, layout run 36. One
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of it rebuilt run
 36 exactly and ended SIGNOFF OPEN, with 28 checks passed and only the two `ir`
-items open under their `tool:` reason. Later commits add the ten-context level `dfr10`, CI's checks
+items open under their `tool:` reason. Every own check of the final block in
+the same run passed and failed on its bad input (make exit 0). Later commits add the ten-context level `dfr10`, CI's checks
 of it and the documents, and change no file of `dfr`'s layout. CONTEXTS is 8,
 the allowed value nearest the planned cell count.
 
@@ -68,7 +69,7 @@ Sign-off figures are from the release 1.3 run on commit 6667b4e (layout run
 - Mutant draws 12, 21 and 107 survive: 12 differs only beyond the stated skew,
   21 and 107 change only bytes that the interface leaves undefined. Draw 108
   is proved equivalent at the deskew read's ports (`make mutant-proof`).
-- The testbench's runs take about 52 s in the sign-off, over the 40 s that
+- The testbench's runs take 55 s in the sign-off, over the 40 s that
   keeps gatesim and mutants quick.
 - The skew limit is derived for even valid patterns on the lanes; uneven
   patterns are not simulated at the limit.
@@ -98,7 +99,7 @@ its outline is not frozen.
 | Grid share | M6 28.4%, M7 27.2% | layout run 41 |
 | Testbench | 12 of 12 runs in the project's build, `frame_cycles` 1,020, rings of 32 words on slots 65 to 80 | `make bench10` (commit 1d1d344) |
 | Sign-off's bench | 4 of 12 runs pass in the sign-off's own build | `signoff run signoff/dfr10.toml --only design,bench` (commit 612b147) |
-| Random slot tables | 200 of 200 with up to ten contexts | `make eb-tables BENCH_DESIGN=designs/dfr10.json` |
+| Random slot tables | 200 of 200 with up to ten contexts | `make eb-tables BENCH_DESIGN=designs/dfr10.json`, on a local wrapper (commit 6120383) |
 
 ## Building
 
@@ -109,7 +110,7 @@ project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off's source checks (lock, design, bench, coverage, mutants), the testbench from all ones with assertions, the flow through placement with its checks, and the sign-off's early checks on the placed block |
+| `make ci` | the test command: the sign-off's source checks (lock, design, bench, coverage, mutants), the testbench from all ones with assertions, the flow through placement with its checks, the sign-off's early checks on the placed block, and the design check and testbench of `dfr10` |
 | `make` | the flow through placement |
 | `make gds` | the flow to the final GDS |
 | `make signoff` | every stage from a clean checkout, the hand-off views, the whole sign-off and the own checks with their bad inputs; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
@@ -117,9 +118,12 @@ project's sign-off.
 | `make final-checks` | the own checks of the final block; `make final-checks-bad` runs each on its bad input |
 | `make eb-tables`, `make eb-constructed` | random and constructed elastic-buffer slot tables |
 | `make bench-ones` | every testbench run from all ones, with the RTL's assertions |
+| `make bench10` | every testbench run of `dfr10` |
 | `make mutant-proof` | the equivalence proof of mutant draw 108 at the ports |
 
-`build/` holds every result and is never committed.
+`build/` holds every result and is never committed. A clean clone of commit
+91dfb8e ran `.ci/run` (empty HOME, no standard input) in 21.4 minutes, exit 0,
+on eleven cores while the own checks of the release run used others.
 
 ## Documents
 

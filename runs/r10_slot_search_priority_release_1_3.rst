@@ -310,3 +310,8 @@ testbench runs             55 s in all
 
 The survivors are draws 12, 21, 107 and 108, as on run 35. ``runs/signoff.csv``
 holds the figures of this run.
+
+The own checks that followed in the same run all passed (layers, grid share,
+SLVT share, outline, clock latency, scan flush, unknowns after reset, static
+drop at 2.41% and 2.72%, equivalence of the final netlist, port timing by
+edge within 0.81 ps, the views' check), and each failed on its bad input.

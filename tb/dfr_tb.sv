@@ -253,6 +253,8 @@ module dfr_tb;
     ready_random = new(seed * 53 + 11);
     otu = new(seed);
     for (int c = 0; c < CONTEXTS; c++) checkers[c] = new(c);
+    if (!check_queue_arrays(CONTEXTS / 2 + (seed & 1)))
+      fail("queue methods on an element of an array of queues lost entries");
   end
 
   // drive and observe in the middle of each clk cycle
@@ -503,6 +505,59 @@ module dfr_tb;
   localparam int EB_WRITE_BOUND = 237 + (EB_BANK_WORDS > CONTEXTS + 3 ? EB_BANK_WORDS : CONTEXTS + 3) + 2;
   localparam int EB_READ_BOUND = 12 + 2 * CONTEXTS;
 
+  // Queue methods on an element of an array of queues, written as a copy,
+  // the change and a write-back. Verilator 5.046 runs push_front, push_back,
+  // pop_front and sort on an element chosen by an index that needs a range
+  // check (the array's size not a power of two, as at CONTEXTS = 10) on a
+  // scratch queue of the call site that is never loaded from the element.
+  // check_queue_arrays() tries these at time zero.
+  function automatic void list_push_back(ref int lists[CONTEXTS][$], input int c, input int value);
+    int list[$] = lists[c];
+    list.push_back(value);
+    lists[c] = list;
+  endfunction
+
+  function automatic void list_push_front(ref int lists[CONTEXTS][$], input int c, input int value);
+    int list[$] = lists[c];
+    list.push_front(value);
+    lists[c] = list;
+  endfunction
+
+  function automatic void list_sort(ref int lists[CONTEXTS][$], input int c);
+    int list[$] = lists[c];
+    list.sort();
+    lists[c] = list;
+  endfunction
+
+  function automatic void stamp_push(ref longint stamps[CONTEXTS][$], input int c, input longint value);
+    longint list[$] = stamps[c];
+    list.push_back(value);
+    stamps[c] = list;
+  endfunction
+
+  function automatic void stamp_pop(ref longint stamps[CONTEXTS][$], input int c);
+    longint list[$] = stamps[c];
+    void'(list.pop_front());
+    stamps[c] = list;
+  endfunction
+
+  // the helpers above on the last context and on one chosen at run time
+  function automatic bit check_queue_arrays(int mid);
+    int lists[CONTEXTS][$];
+    longint stamps[CONTEXTS][$];
+    int last = CONTEXTS - 1;
+    list_push_back(lists, last, 3);
+    list_push_back(lists, last, 1);
+    list_push_front(lists, last, 2);
+    list_push_back(lists, mid, 7);
+    list_sort(lists, last);
+    stamp_push(stamps, mid, 40);
+    stamp_push(stamps, mid, 41);
+    stamp_pop(stamps, mid);
+    return lists[last].size() == 3 && lists[last][0] == 1 && lists[last][1] == 2 && lists[last][2] == 3
+        && lists[mid].size() == 1 && lists[mid][0] == 7 && stamps[mid].size() == 1 && stamps[mid][0] == 41;
+  endfunction
+
   bit latency_checked = 1;
   longint feed_index[CONTEXTS];
   longint appended_end[CONTEXTS][$];
@@ -525,16 +580,16 @@ module dfr_tb;
       if (count[c] == 0) continue;
       feed_index[c] += count[c];
       if (otu.tribs[c] == null || (!otu.tribs[c].cbr && checkers[c].flushed)) continue;
-      appended_end[c].push_back(feed_index[c]);
-      appended_at[c].push_back(cycle + 5);
+      stamp_push(appended_end, c, feed_index[c]);
+      stamp_push(appended_at, c, cycle + 5);
     end
   endfunction
 
   function automatic void check_latency(int c, longint start);
     int latency;
     while (appended_end[c].size() > 0 && appended_end[c][0] <= start + 15) begin
-      void'(appended_end[c].pop_front());
-      void'(appended_at[c].pop_front());
+      stamp_pop(appended_end, c);
+      stamp_pop(appended_at, c);
     end
     if (!latency_checked || appended_end[c].size() == 0) return;
     latency = int'(cycle + 1 - appended_at[c][0]);
@@ -753,13 +808,13 @@ module dfr_tb;
   function automatic void deal_slots(int counts[], ref int lists[CONTEXTS][$]);
     int remaining[CONTEXTS];
     int slot = 80;
-    foreach (lists[c]) lists[c].delete();
+    foreach (lists[c]) lists[c] = {};
     foreach (counts[c]) remaining[c] = counts[c];
     while (slot >= 1) begin
       bit any = 0;
       foreach (counts[c]) begin
         if (remaining[c] > 0 && slot >= 1) begin
-          lists[c].push_front(slot);
+          list_push_front(lists, c, slot);
           remaining[c]--;
           slot--;
           any = 1;
@@ -1530,13 +1585,13 @@ module dfr_tb;
     if (CONTEXTS == 8) begin
       for (int c = 1; c < CONTEXTS; c++) begin
         lists[c] = '{8 * c + 1, 8 * c + 4, 8 * c + 7, 80 - c};
-        lists[0].push_back(8 * c + 2);
-        lists[0].push_back(8 * c + 5);
-        lists[0].push_back(8 * c + 8);
+        list_push_back(lists, 0, 8 * c + 2);
+        list_push_back(lists, 0, 8 * c + 5);
+        list_push_back(lists, 0, 8 * c + 8);
       end
-      lists[0].push_back(66);
-      lists[0].push_back(69);
-      lists[0].push_back(80);
+      list_push_back(lists, 0, 66);
+      list_push_back(lists, 0, 69);
+      list_push_back(lists, 0, 80);
       void'(add_context(0, 0, cm[0], lists[0], "ODUflex GFP, slots three apart"));
       for (int c = 1; c < CONTEXTS; c++) void'(add_context(c, 1, cm[c], lists[c], "CBR, slots three apart"));
     end
@@ -1547,7 +1602,7 @@ module dfr_tb;
     if (CONTEXTS == 10) begin
       watchdog_limit = 120_000;
       for (int c = 0; c < CONTEXTS; c++) begin
-        for (int s = 8 * c + 1; s <= 8 * c + 8; s++) lists[c].push_back(s);
+        for (int s = 8 * c + 1; s <= 8 * c + 8; s++) list_push_back(lists, c, s);
         void'(add_context(c, 1, 14650, lists[c], $sformatf("ODU2 CBR on slots %0d to %0d", 8 * c + 1, 8 * c + 8)));
       end
     end
@@ -1691,12 +1746,12 @@ module dfr_tb;
     int last[5] = '{75, 77, 78, 79, 80};
     int cm[5] = '{14969, 14941, 14768, 14477, 14670};
     int c = 0;
-    foreach (lists[k]) lists[k].delete();
-    for (int s = 1; s <= 70; s++) lists[fast].push_back(s);
+    foreach (lists[k]) lists[k] = {};
+    for (int s = 1; s <= 70; s++) list_push_back(lists, fast, s);
     void'(add_context(fast, fast_cbr, 14882, lists[fast], fast_cbr ? "ODUflex CBR on 70 slots" : "ODUflex GFP on 70 slots"));
     for (int k = 0; k < 5; k++) begin
       if (c == fast) c++;
-      for (int s = first[k]; s <= last[k]; s++) lists[c].push_back(s);
+      for (int s = first[k]; s <= last[k]; s++) list_push_back(lists, c, s);
       void'(add_context(c, 1, cm[k], lists[c], $sformatf("CBR on %0d slots", last[k] - first[k] + 1)));
       c++;
     end
@@ -2080,8 +2135,8 @@ module dfr_tb;
       expect_hec[c] = 0;
       expect_drop[c] = 0;
       feed_index[c] = 0;
-      appended_end[c].delete();
-      appended_at[c].delete();
+      appended_end[c] = {};
+      appended_at[c] = {};
     end
     latency_worst = 0;
     latency_words = 0;
@@ -2101,7 +2156,7 @@ module dfr_tb;
     common_start_direct(0);
     lists[1] = '{33, 37, 38, 41, 55, 56, 57, 66};
     lists[2] = '{52};
-    for (int s = 1; s <= 80; s++) if (!(s inside {lists[1], lists[2]})) lists[0].push_back(s);
+    for (int s = 1; s <= 80; s++) if (!(s inside {lists[1], lists[2]})) list_push_back(lists, 0, s);
     void'(add_context(0, 1, 14012, lists[0], "CBR on 71 slots"));
     void'(add_context(1, 1, 14902, lists[1], "CBR on 8 slots"));
     void'(add_context(2, 1, 14243, lists[2], "CBR on one slot"));
@@ -2132,7 +2187,7 @@ module dfr_tb;
     pclk_ns = PCLK_FAST_NS;
     fresh_models();
     common_start_direct(0);
-    for (int s = CONTEXTS; s <= 80; s++) lists[0].push_back(s);
+    for (int s = CONTEXTS; s <= 80; s++) list_push_back(lists, 0, s);
     void'(add_context(0, 0, 15200, lists[0], $sformatf("ODUflex GFP on slots %0d to 80", CONTEXTS)));
     bring_up(frame);
     data_from = next_boundary(frame);
@@ -2144,7 +2199,7 @@ module dfr_tb;
     // OMFI values that end it early go out with the last three of them
     for (int c = 1; c < CONTEXTS; c++) begin
       tributary trib;
-      lists[c].push_back(c);
+      list_push_back(lists, c, c);
       trib = add_context(c, 1, 15200 - 50 * c, lists[c], "CBR on one slot");
       trib.start_mf = otu.mf(switch_at) + 1;
       apb_write('h100 + 4 * (c - 1), 32'h80 | c);
@@ -2228,9 +2283,9 @@ module dfr_tb;
     // the large context first, then one slot for each small one, then the rest at random
     large_slots = draw.range(60, 77);
     small_contexts = draw.range(1, 80 - large_slots < CONTEXTS - 1 ? 80 - large_slots : CONTEXTS - 1);
-    for (int i = 0; i < large_slots; i++) lists[order[0]].push_back(slots.pop_front());
-    for (int k = 1; k <= small_contexts; k++) lists[order[k]].push_back(slots.pop_front());
-    while (slots.size() > 0) lists[order[1 + draw.below(small_contexts)]].push_back(slots.pop_front());
+    for (int i = 0; i < large_slots; i++) list_push_back(lists, order[0], slots.pop_front());
+    for (int k = 1; k <= small_contexts; k++) list_push_back(lists, order[k], slots.pop_front());
+    while (slots.size() > 0) list_push_back(lists, order[1 + draw.below(small_contexts)], slots.pop_front());
 
     for (int k = 0; k <= small_contexts; k++) begin
       int c = order[k];
@@ -2238,7 +2293,7 @@ module dfr_tb;
       int cm = draw.range(14000, 15200);
       string name = $sformatf("CBR on %0d slots", lists[c].size());
       if (!cbr) name = $sformatf("ODUflex GFP on %0d slots", lists[c].size());
-      lists[c].sort();
+      list_sort(lists, c);
       void'(add_context(c, cbr, cm, lists[c], name));
       note($sformatf("table: context %0d %s, Cm %0d, slots%s", c, name, cm, slot_text(lists[c])));
     end
@@ -2321,7 +2376,7 @@ module dfr_tb;
 
   // slot s to context pattern[(s - 1) % size], up to slot last
   function automatic void interleave(int pattern[$], int last, ref int lists[CONTEXTS][$]);
-    for (int s = 1; s <= last; s++) lists[pattern[(s - 1) % pattern.size()]].push_back(s);
+    for (int s = 1; s <= last; s++) list_push_back(lists, pattern[(s - 1) % pattern.size()], s);
   endfunction
 
   // Constructed slot tables, chosen with +table=N in place of the seed's
@@ -2367,7 +2422,7 @@ module dfr_tb;
     case (number)
       1, 2, 3, 4, 5, 6, 7, 8: begin
         fast = number == 8 ? 7 : 0;
-        for (int s = 8; s <= 80; s++) lists[fast].push_back(s);
+        for (int s = 8; s <= 80; s++) list_push_back(lists, fast, s);
         for (int k = 0; k < (number == 7 ? 6 : 7); k++) begin
           added.push_back(k < fast ? k : k + 1);
           added_slots.push_back(k + 1);
@@ -2376,7 +2431,7 @@ module dfr_tb;
       9: interleave('{0, 1, 2, 3, 4, 5, 6, 7}, 80, lists);
       10: begin
         interleave('{0, 1, 2, 3}, 72, lists);
-        for (int s = 73; s <= 80; s++) lists[4 + (s - 73) / 2].push_back(s);
+        for (int s = 73; s <= 80; s++) list_push_back(lists, 4 + (s - 73) / 2, s);
       end
       11: begin
         interleave('{3, 3, 0, 0, 3, 3, 2, 0, 1}, 74, lists);
@@ -2387,7 +2442,7 @@ module dfr_tb;
         foreach (cm11[c]) cm[c] = cm11[c];
       end
       12: begin
-        for (int s = 1; s <= 80; s++) lists[searched[s - 1]].push_back(s);
+        for (int s = 1; s <= 80; s++) list_push_back(lists, searched[s - 1], s);
         foreach (cm12[c]) cm[c] = cm12[c];
       end
       13, 14: begin
@@ -2396,10 +2451,10 @@ module dfr_tb;
         fast = number == 13 ? 0 : 4;
         for (int s = 1; s <= 80; s++) begin
           if (s < first || s >= first + 7) begin
-            lists[fast].push_back(s);
+            list_push_back(lists, fast, s);
           end else begin
             if (others == fast) others++;
-            lists[others++].push_back(s);
+            list_push_back(lists, others++, s);
           end
         end
       end

@@ -20,7 +20,10 @@ design_field = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(BENCH_DE
 BENCH_RTL_FILES = $(call design_field,d["files"])
 BENCH_FILES = $(call design_field,d["bench"]["files"])
 BENCH_DEFINES = $(call design_field,(d.get("defines") or []) + (d["bench"].get("defines") or []))
-BENCH_BUILD = poppy verilate --poppy-as-verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+# BENCH_VERILATE names the bench's compiler: Poppy's engine, or plain
+# Verilator (BENCH_VERILATE=verilator) as the sign-off builds the bench
+BENCH_VERILATE ?= poppy verilate --poppy-as-verilator
+BENCH_BUILD = $(BENCH_VERILATE) --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --cc --main --exe \
   --prefix Vbench --top-module dfr_tb -o bench --x-initial unique --x-assign unique $(addprefix -D,$(BENCH_DEFINES))
 
@@ -160,3 +163,21 @@ bench10-build bench10: BENCH_DESIGN = designs/dfr10.json
 bench10-build bench10: BENCH_DIR = build/bench10
 bench10-build: bench-build
 bench10: bench-runs
+
+# The bench's time-zero check of arrays of queues, seen to fail: the bench at
+# ten contexts, built by plain Verilator from a copy whose helpers call the
+# queue methods on the array's element (tests/cases/queue_methods_direct.py),
+# must report the lost entries.
+QUEUE_BAD_DIR ?= build/queue-bad
+
+.PHONY: queue-check-bad
+queue-check-bad: BENCH_DESIGN = designs/dfr10.json
+queue-check-bad: BENCH_VERILATE = verilator
+queue-check-bad: BENCH_FILES = tb/dfr_model_pkg.sv $(QUEUE_BAD_DIR)-tb/dfr_tb.sv
+queue-check-bad:
+	rm -rf $(QUEUE_BAD_DIR)-tb
+	mkdir -p $(QUEUE_BAD_DIR)-tb
+	$(PYTHON) tests/cases/queue_methods_direct.py tb/dfr_tb.sv $(QUEUE_BAD_DIR)-tb/dfr_tb.sv
+	$(call eb_bench_build,$(QUEUE_BAD_DIR),--output-split-cfuncs 1000)
+	timeout 120 $(QUEUE_BAD_DIR)/obj/bench +verilator+seed+1 +test=gmp +period_ns=1 > $(QUEUE_BAD_DIR)/gmp.log 2>&1 || true
+	grep -m1 'queue methods on an element of an array of queues lost entries' $(QUEUE_BAD_DIR)/gmp.log

@@ -17,9 +17,20 @@ FLOORPLAN_DEF := $(BUILD)/dfr10_floorplan.def
 PLACED_DEF := $(BUILD)/dfr10_placed.def
 FINAL_DEF := $(BUILD)/dfr10_final.def
 FINAL_NETLIST := $(BUILD)/dfr10_final.v
+FINAL_GDS := $(BUILD)/dfr10_final.gds
+VIEWS := $(BUILD)/views
+TOP := dfr10_top
 LEVEL_CONFIG := signoff/dfr10.toml
+LEVEL_DESIGN := designs/dfr10.json
+LEVEL_SDC := constraints/dfr10_func.sdc constraints/dfr10_shift.sdc constraints/dfr10.sdc
+MODE_SDC_PATTERN := constraints/dfr10_%.sdc
+SIGNOFF_POWER_DIR := build/signoff-power10
+SIGNOFF_OUT := build/signoff-full10
+PICTURE := doc/layout_dfr10.png
+PICTURE_GRID := doc/layout_dfr10_grid.png
 
 include tools/tools.mk
+include tools/checks.mk
 include tools/dfr10.mk
 
 # NAME=VALUE words that override parameters of dfr10_top
@@ -31,7 +42,8 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/dfr10/config.mk) $(PNR_TOOL_VARS) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST))
 
-.PHONY: kit synth floorplan place cts grt route eco final congestion constraints constraints-bad timing grid-share grid-share-bad ir-drop ir-drop-bad ir-drop-final clean FORCE
+.PHONY: kit synth floorplan place cts grt route eco final gds views congestion constraints constraints-bad timing \
+  grid-share ir-drop-placed ir-drop-placed-bad equiv-final clean FORCE
 
 kit: $(STAMPS)/kit.done
 synth: $(STAMPS)/synth.done
@@ -42,6 +54,8 @@ grt: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
 eco: $(STAMPS)/eco.done
 final: $(STAMPS)/final.done
+gds: $(STAMPS)/gds.done
+views: $(STAMPS)/views.done
 
 # reduced stack
 $(STAMPS)/kit.hash: FORCE
@@ -194,16 +208,12 @@ timing: $(STAMPS)/place.done
 grid-share: $(STAMPS)/place.done
 	$(PYTHON) scripts/grid_share.py --def $(PLACED_DEF) --kit $(KIT)
 
-grid-share-bad: $(STAMPS)/place.done
-	sed -f tests/cases/grid_wide_straps.sed $(PLACED_DEF) > $(BUILD)/bad_straps.def
-	if $(PYTHON) scripts/grid_share.py --def $(BUILD)/bad_straps.def --kit $(KIT) > $(BUILD)/bad_straps.log; then \
-	  echo "grid_share passed 6 um straps"; exit 1; fi
-	cat $(BUILD)/bad_straps.log
-
-# static drop of the placed block with each register file at 2.0 mW. No
-# workload has run on dfr10 yet, so the cells take the timer's spread of
-# power, scaled to 22.2 mW: dfr's 19.8 mW of cells on the workload (layout
-# run 35) times 89,203 / 79,531 cells after synthesis.
+# static drop of the placed block with each register file at 2.0 mW, before
+# any workload has run on the layout: the cells take the timer's spread of
+# power, scaled to 22.2 mW, dfr's 19.8 mW of cells on the workload (layout
+# run 35) times 89,203 / 79,531 cells after synthesis. This judged the grid
+# before the outline was frozen; ir-drop (flow/handoff.mk) takes the
+# sign-off's power on the workload.
 CELL_POWER_MW := 22.2
 PLACED_POWER := $(BUILD)/power/placed_instances.tsv
 IR_PLACED := $(BUILD)/ir_placed
@@ -215,7 +225,7 @@ $(PLACED_POWER): $(STAMPS)/place.done scripts/instance_power.tcl
 	  $(PNR_SCRIPT) scripts/instance_power.tcl > $(BUILD)/power/placed.log 2>&1 || { tail -5 $(BUILD)/power/placed.log; exit 1; }
 	grep '^instance power' $(BUILD)/power/placed.log
 
-ir-drop: $(PLACED_POWER)
+ir-drop-placed: $(PLACED_POWER)
 	mkdir -p $(IR_PLACED)
 	$(PYTHON) scripts/bump_sources.py --config $(LEVEL_CONFIG) --out $(IR_PLACED) --supply 0.63
 	STAGE_ODB=$(ORFS_RESULTS)/3_place.odb PLATFORM_DIR=$(abspath $(KIT)) SOURCES=$(IR_PLACED) POWER_TSV=$(PLACED_POWER) \
@@ -223,26 +233,7 @@ ir-drop: $(PLACED_POWER)
 	  || { grep -E '^(PASS|FAIL|total)|ir_drop|Error' $(BUILD)/ir_placed.log; exit 1; }
 	grep -E '^(PASS|FAIL|total)|ir_drop' $(BUILD)/ir_placed.log
 
-# the same on the final block, hold buffers and fillers included
-FINAL_POWER := $(BUILD)/power/final_instances.tsv
-IR_FINAL := $(BUILD)/ir_final
-
-$(FINAL_POWER): $(STAMPS)/final.done scripts/instance_power.tcl
-	mkdir -p $(dir $@)
-	STAGE_ODB=$(ORFS_RESULTS)/6_final.odb PLATFORM_DIR=$(abspath $(KIT)) SDC=constraints/dfr10_func.sdc \
-	  ACTIVITY=0.1 CELL_POWER_MW=$(CELL_POWER_MW) POWER_TSV=$@ \
-	  $(PNR_SCRIPT) scripts/instance_power.tcl > $(BUILD)/power/final.log 2>&1 || { tail -5 $(BUILD)/power/final.log; exit 1; }
-	grep '^instance power' $(BUILD)/power/final.log
-
-ir-drop-final: $(FINAL_POWER)
-	mkdir -p $(IR_FINAL)
-	$(PYTHON) scripts/bump_sources.py --config $(LEVEL_CONFIG) --out $(IR_FINAL) --supply 0.63
-	STAGE_ODB=$(ORFS_RESULTS)/6_final.odb PLATFORM_DIR=$(abspath $(KIT)) SOURCES=$(IR_FINAL) POWER_TSV=$(FINAL_POWER) \
-	  MACRO_W=0.002 LIMIT_PCT=3 SUPPLY=0.63 $(PNR_SCRIPT) scripts/ir_drop.tcl > $(BUILD)/ir_final.log 2>&1 \
-	  || { grep -E '^(PASS|FAIL|total)|ir_drop|Error' $(BUILD)/ir_final.log; exit 1; }
-	grep -E '^(PASS|FAIL|total)|ir_drop' $(BUILD)/ir_final.log
-
-ir-drop-bad: $(PLACED_POWER)
+ir-drop-placed-bad: $(PLACED_POWER)
 	mkdir -p $(IR_PLACED)
 	$(PYTHON) scripts/bump_sources.py --config $(LEVEL_CONFIG) --out $(IR_PLACED) --supply 0.63
 	$(PYTHON) tests/cases/power_tenfold.py $(PLACED_POWER) $(BUILD)/power/bad_power.tsv
@@ -251,6 +242,14 @@ ir-drop-bad: $(PLACED_POWER)
 	  $(PNR_SCRIPT) scripts/ir_drop.tcl > $(BUILD)/bad_ir_placed.log 2>&1; then \
 	  echo "ir_drop passed ten times the power"; exit 1; fi
 	grep -E '^FAIL' $(BUILD)/bad_ir_placed.log
+
+equiv-final: $(STAMPS)/final.done
+	TOP=$(TOP) EQUIV_WORK=$(BUILD)/equiv RTL_PARAMETERS='$(RTL_PARAMETERS)' \
+	  $(EQUIV_RUN) $(ORFS_RESULTS)/6_final.odb $(KIT) $(BUILD)/synth/stages $(RTL_FILES)
+
+# GDS, workload power, hand-off views, the whole sign-off and the checks of
+# the final block
+include flow/handoff.mk
 
 clean:
 	rm -rf $(BUILD)

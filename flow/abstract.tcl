@@ -68,7 +68,7 @@ set text [read $file]
 close $file
 file delete $lef
 set file [open $::env(VIEW_LEF) w]
-puts $file "# dfr_top abstract, written by flow/abstract.tcl from the routed block"
+puts $file "# [$block getName] abstract, written by flow/abstract.tcl from the routed block"
 foreach line [split [string trimright $text \n] \n] {
   if {![string match "# generated-by:*" $line]} { puts $file $line }
 }

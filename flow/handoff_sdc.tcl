@@ -303,7 +303,7 @@ foreach entry $handoff::entries {
 with_output_to_variable units { report_units }
 regexp -line {^\s*time\s+1(\w+)} $units -> time_unit
 regexp -line {^\s*capacitance\s+1(\w+)} $units -> capacitance_unit
-set text "# dfr_top constraints, $mode mode, written by flow/handoff_sdc.tcl from $::env(MODE_SDC)\n"
+set text "# [[ord::get_db_block] getName] constraints, $mode mode, written by flow/handoff_sdc.tcl from $::env(MODE_SDC)\n"
 if {[dict size $handoff::used]} {
   append text "# port delays count from the clock ports. Each holds the clock arrival at the\n"
   append text "# register that the working constraints refer it to: an input's -max the latest\n"

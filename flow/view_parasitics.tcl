@@ -13,6 +13,6 @@ if {$models != 1} { error "view_parasitics: $rules holds $models models, not one
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
 foreach corner {SS TT FF} {
-  write_spef $::env(VIEW_DIR)/dfr_top_$corner.spef
+  write_spef $::env(VIEW_DIR)/[[ord::get_db_block] getName]_$corner.spef
 }
 puts "view_parasitics: done"

@@ -28,12 +28,13 @@ close $file
 read_sdc $model_sdc
 
 set model [file rootname $::env(VIEW_LIB)].model
-write_timing_model -library_name dfr_top_$corner $model
+set top [[ord::get_db_block] getName]
+write_timing_model -library_name ${top}_$corner $model
 set file [open $model]
 set text [read $file]
 close $file
 set file [open $::env(VIEW_LIB) w]
-puts $file "/* dfr_top timing view at $corner, written by flow/views.tcl from the routed block and [file tail $::env(VIEW_SDC)] */"
+puts $file "/* $top timing view at $corner, written by flow/views.tcl from the routed block and [file tail $::env(VIEW_SDC)] */"
 foreach line [split [string trimright $text \n] \n] {
   if {![string match {/\* generated-by:*} $line]} { puts $file $line }
 }

@@ -6,6 +6,7 @@
 #   PORT_LIMIT    largest distance of a port register from the mean arrival (ps)
 #   MACRO_LIMIT   largest distance of a register file clock pin from it (ps)
 #   STAGE_EDIT    script sourced before the measurement (optional)
+#   SDC           functional constraints (optional; else constraints/func.sdc)
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
@@ -15,7 +16,7 @@ foreach {corner tag} {slow SS fast FF} {
   read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
 }
 read_db $::env(STAGE_ODB)
-read_sdc constraints/func.sdc
+read_sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/func.sdc"}]
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(STAGE_EDIT)]} {
   source $::env(STAGE_EDIT)

@@ -7,7 +7,7 @@
 #   MACRO_W       power of each register file in watts
 #   LIMIT_PCT     largest drop, in percent of the supply
 #   SUPPLY        supply in volts
-#   IR_VIEW       file for the block's IR view (optional; else SOURCES/dfr_top_ir.csv)
+#   IR_VIEW       file for the block's IR view (optional; else SOURCES/TOP_ir.csv, TOP the block's name)
 read_db $::env(STAGE_ODB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -183,10 +183,10 @@ foreach {net level} [list VDD $::env(SUPPLY) VSS 0.0] {
 }
 
 # the IR view of the block: current at each bump site, and each rail's total
-set view [expr {[info exists ::env(IR_VIEW)] ? $::env(IR_VIEW) : "$::env(SOURCES)/dfr_top_ir.csv"}]
+set view [expr {[info exists ::env(IR_VIEW)] ? $::env(IR_VIEW) : "$::env(SOURCES)/[[ord::get_db_block] getName]_ir.csv"}]
 set file [open $view w]
-puts $file [format "# dfr_top IR view, written by scripts/ir_drop.tcl: %.2f V, register files at %.2f mW, instance power from %s; drop %s" \
-  $::env(SUPPLY) [expr {$::env(MACRO_W) * 1e3}] [file join [file tail [file dirname $::env(POWER_TSV)]] [file tail $::env(POWER_TSV)]] \
+puts $file [format "# %s IR view, written by scripts/ir_drop.tcl: %.2f V, register files at %.2f mW, instance power from %s; drop %s" \
+  [[ord::get_db_block] getName] $::env(SUPPLY) [expr {$::env(MACRO_W) * 1e3}] [file join [file tail [file dirname $::env(POWER_TSV)]] [file tail $::env(POWER_TSV)]] \
   [join $drops ", "]]
 puts $file "rail,site_x_um,site_y_um,current_a,power_w"
 puts $file [join $view_rows \n]

@@ -1,6 +1,8 @@
 # worst setup and hold slack of every port path at one corner, timed either
 # flat on the final netlist and its parasitics or on the block's timing view
 set corner $::env(CORNER)
+# the block's module: dfr_top unless TOP names another
+set top_name [expr {[info exists ::env(TOP)] ? $::env(TOP) : "dfr_top"}]
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 
 if {$::env(SIDE) eq "flat"} {
@@ -9,7 +11,7 @@ if {$::env(SIDE) eq "flat"} {
   }
   read_liberty $lib_dir/fakeregfile_128x64.lib
   read_verilog $::env(NETLIST)
-  link_design dfr_top
+  link_design $top_name
   read_spef $::env(SPEF)
 } else {
   # the view stands as the one cell of a top with the block's own ports; the
@@ -21,7 +23,7 @@ if {$::env(SIDE) eq "flat"} {
   set declarations {}
   set state before
   while {[gets $file line] >= 0} {
-    if {$state eq "before" && [regexp {^module dfr_top\M} $line]} { set state header }
+    if {$state eq "before" && [regexp "^module $top_name\\M" $line]} { set state header }
     if {$state eq "header"} {
       append header $line
       if {[string match *)* $line]} { set state ports }
@@ -35,7 +37,7 @@ if {$::env(SIDE) eq "flat"} {
   }
   close $file
   if {![regexp {\((.*)\)} $header -> ports] || ![llength $declarations]} {
-    error "port_timing: no dfr_top ports in $::env(NETLIST)"
+    error "port_timing: no $top_name ports in $::env(NETLIST)"
   }
   set names [lmap port [split $ports ,] { string trim $port }]
   set connections [join [lmap name $names { format ".%s(%s)" $name $name }] ",\n    "]
@@ -43,7 +45,7 @@ if {$::env(SIDE) eq "flat"} {
   set file [open $top w]
   puts $file "module dfr_view ([join $names {, }]);"
   foreach line $declarations { puts $file $line }
-  puts $file "  dfr_top u_dfr (\n    $connections);\nendmodule"
+  puts $file "  $top_name u_dfr (\n    $connections);\nendmodule"
   close $file
   read_verilog $top
   link_design dfr_view

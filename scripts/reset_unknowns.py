@@ -20,17 +20,17 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from netlist import read_netlist  # noqa: E402
 
-TOP = "dfr_top"
+TOP = "dfr_top"  # unless --top names another
 DATA_OUTPUTS = {"fec_tx_data", "egress_data", "apb_prdata", "scan_out"}
 
 
-def write_bench(path, ports, controls, data):
+def write_bench(path, ports, controls, data, top):
     lines = ["`timescale 1ns/1ps", "module reset_tb;"]
     for name, (direction, width) in sorted(ports.items()):
         vector = f"[{width - 1}:0] " if width else ""
         lines.append(f"  logic {vector}{name}" + (" = '0;" if direction == "input" else ";"))
     lines += [
-        f"  {TOP} dut (.*);",
+        f"  {top} dut (.*);",
         "  always #0.5 clk = ~clk;",
         "  always #5 pclk = ~pclk;",
         "  integer unknown = 0;",
@@ -68,6 +68,7 @@ def write_bench(path, ports, controls, data):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", default=TOP, help="the netlist's top module")
     parser.add_argument("--models", required=True)
     parser.add_argument("--macro", required=True)
     parser.add_argument("--work", required=True)
@@ -76,7 +77,7 @@ def main():
 
     work = Path(arguments.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
-    ports, _, _ = read_netlist(arguments.netlist, TOP)
+    ports, _, _ = read_netlist(arguments.netlist, arguments.top)
     controls = sorted(name for name, (direction, _) in ports.items()
                       if direction == "output" and name not in DATA_OUTPUTS)
     if not controls or "rst_n" not in ports or "presetn" not in ports:
@@ -86,7 +87,7 @@ def main():
 
     bench = work / "reset_tb.sv"
     data = sorted(name for name in DATA_OUTPUTS if name in ports)
-    write_bench(bench, ports, controls, data)
+    write_bench(bench, ports, controls, data, arguments.top)
     files = work / "files.f"
     files.write_text("\n".join(str(Path(name).resolve()) for name in
                                (arguments.models, arguments.macro, arguments.netlist, bench)) + "\n")

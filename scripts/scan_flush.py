@@ -19,7 +19,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from netlist import cell_directions, read_netlist  # noqa: E402
 
-TOP = "dfr_top"
+TOP = "dfr_top"  # unless --top names another
 EXTRA_CYCLES = 200
 
 
@@ -57,7 +57,7 @@ def trace_chains(ports, instances, directions, chains):
     return lengths, problems
 
 
-def write_bench(path, ports, chains, cycles, pattern_file, trace_file):
+def write_bench(path, ports, chains, cycles, pattern_file, trace_file, top):
     lines = ["`timescale 1ns/1ps", "module scan_tb;"]
     for name, (direction, width) in sorted(ports.items()):
         vector = f"[{width - 1}:0] " if width else ""
@@ -66,7 +66,7 @@ def write_bench(path, ports, chains, cycles, pattern_file, trace_file):
         else:
             lines.append(f"  wire {vector}{name};")
     lines += [
-        f"  {TOP} dut (.*);",
+        f"  {top} dut (.*);",
         f"  logic [{chains - 1}:0] pattern [0:{cycles - 1}];",
         "  integer trace, cycle;",
         "  initial begin",
@@ -90,6 +90,7 @@ def write_bench(path, ports, chains, cycles, pattern_file, trace_file):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", default=TOP, help="the netlist's top module")
     parser.add_argument("--models", required=True)
     parser.add_argument("--macro", required=True)
     parser.add_argument("--work", required=True)
@@ -99,7 +100,7 @@ def main():
     work = Path(arguments.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     directions = cell_directions(arguments.models)
-    ports, instances, _ = read_netlist(arguments.netlist, TOP)
+    ports, instances, _ = read_netlist(arguments.netlist, arguments.top)
     if "scan_in" not in ports or "scan_out" not in ports:
         print("scan_flush: FAIL the netlist has no scan ports")
         return 1
@@ -130,7 +131,7 @@ def main():
     if trace_file.exists():
         trace_file.unlink()
     bench = work / "scan_tb.sv"
-    write_bench(bench, ports, chains, cycles, pattern_file, trace_file)
+    write_bench(bench, ports, chains, cycles, pattern_file, trace_file, arguments.top)
 
     build = subprocess.run(
         ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-assign", "0",

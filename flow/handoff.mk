@@ -8,6 +8,7 @@
 #   SIGNOFF_POWER_DIR the sign-off's folder for its power check alone
 #   SIGNOFF_OUT       the sign-off's folder for a whole run
 #   PICTURE, PICTURE_GRID  the layout pictures
+#   OUTLINE_FLAGS     the outline check's further options (--die W H)
 # and the flow's BUILD, STAMPS, KIT, ORFS, ORFS_RESULTS, FLOORPLAN_DEF,
 # FINAL_DEF, FINAL_GDS, FINAL_NETLIST and VIEWS.
 
@@ -205,12 +206,12 @@ slvt-share-bad: $(STAMPS)/final.done
 	cat $(SIM)/bad_slvt.log
 
 check-outline: $(STAMPS)/final.done
-	$(PYTHON) scripts/check_outline.py --def $(FINAL_DEF) --floorplan $(FLOORPLAN_DEF) --kit $(KIT)
+	$(PYTHON) scripts/check_outline.py --def $(FINAL_DEF) --floorplan $(FLOORPLAN_DEF) --kit $(KIT) $(OUTLINE_FLAGS)
 
 check-outline-bad: $(STAMPS)/final.done
 	mkdir -p $(SIM)
 	sed -f tests/cases/outline_die_grown.sed $(FINAL_DEF) > $(SIM)/bad_outline.def
-	if $(PYTHON) scripts/check_outline.py --def $(SIM)/bad_outline.def --floorplan $(FLOORPLAN_DEF) --kit $(KIT) \
+	if $(PYTHON) scripts/check_outline.py --def $(SIM)/bad_outline.def --floorplan $(FLOORPLAN_DEF) --kit $(KIT) $(OUTLINE_FLAGS) \
 	  > $(SIM)/bad_outline.log; then echo "check_outline passed a grown die"; exit 1; fi
 	grep 'FAIL outline' $(SIM)/bad_outline.log
 

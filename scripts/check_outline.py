@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
 """Hold the final DEF of dfr to its floorplan: outline, core, macros and utilization.
 
-Usage: check_outline.py --def FINAL.def --floorplan FLOORPLAN.def --kit PLATFORM_DIR
+Usage: check_outline.py --def FINAL.def --floorplan FLOORPLAN.def --kit PLATFORM_DIR [--die W H]
 
 The die, the rows and the register files must stand exactly where the
 floorplan put them, and the die keeps the planned aspect of 1.5. Cells, taps
 and macros (fillers left out) must fill between the floorplan's 48% and 65%
 of the core, and with the fillers they must cover at least 99.9% of the row
-sites.
+sites. With --die, the die must also be the frozen outline of W x H um.
 """
 
 import argparse
@@ -40,6 +40,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--kit", required=True)
+    parser.add_argument("--die", nargs=2, type=float, metavar=("W", "H"), help="the frozen outline in um")
     arguments = parser.parse_args()
 
     masters, _ = plan.read_lefs(arguments.kit)
@@ -53,6 +54,11 @@ def main():
     check(final["die"] == floorplan["die"], f"outline: die {(x2 - x1) / units:.2f} x {(y2 - y1) / units:.2f} um, "
           f"as at the floorplan ({(floorplan['die'][2] - floorplan['die'][0]) / units:.2f} x "
           f"{(floorplan['die'][3] - floorplan['die'][1]) / units:.2f})")
+    if arguments.die:
+        width, height = (round(value * units) for value in arguments.die)
+        check((x1, y1, x2, y2) == (0, 0, width, height),
+              f"outline: die {(x2 - x1) / units:.3f} x {(y2 - y1) / units:.3f} um, frozen at "
+              f"{arguments.die[0]:.3f} x {arguments.die[1]:.3f}")
     check(abs(aspect - plan.ASPECT) < 0.03, f"outline: aspect {aspect:.3f} (planned {plan.ASPECT})")
     check(sorted(final["rows"]) == sorted(floorplan["rows"]),
           f"core: {len(final['rows'])} rows, as at the floorplan ({len(floorplan['rows'])})")

@@ -93,7 +93,7 @@ views-update: $(STAMPS)/views.done
 # uncertainty.
 PORT_TIMING := $(VIEWS)/port_timing
 PORT_TIMING_TOLERANCE_PS := 3
-PORT_TIMING_RUN = NETLIST=$(VIEWS)/$(TOP).v VIEW_SDC=$(VIEWS)/$(TOP)_func.sdc PLATFORM_DIR=$(abspath $(KIT)) \
+PORT_TIMING_RUN = TOP=$(TOP) NETLIST=$(VIEWS)/$(TOP).v VIEW_SDC=$(VIEWS)/$(TOP)_func.sdc PLATFORM_DIR=$(abspath $(KIT)) \
   $(PNR_SCRIPT) scripts/port_timing.tcl
 
 .PHONY: port-timing port-timing-bad views-check views-check-bad

@@ -308,7 +308,9 @@ cases worked through at K = 10 and, where they apply, at K = 8.
      - serious
      - The derivative's bump offset centres the rows, and its grid is shown
        under 3% and within 30% of the M6 and M7 tracks at placement.
-     - open: no layout of the derivative yet
+     - layout run 42 of ``dfr10``: own drop check 2.30% on VDD and 2.81% on
+       VSS on the sign-off's workload power, grid 28.4% of M6 and 27.2% of
+       M7
    * - DV3
      - With ten ODU2 on slots 8n - 7 to 8n, contexts 8 and 9 sit in slots
        65 to 80, whose granules hold four words, so their rings hold 32
@@ -316,7 +318,8 @@ cases worked through at K = 10 and, where they apply, at K = 8.
      - minor
      - The integration notes state the ring depth by slot assignment, and a
        run holds ``egress_ready`` low on that table.
-     - open: belongs to the derivative's testbench
+     - ``backpressure`` at K = 10 (rings of contexts 8 and 9 fill at 32
+       words); integration notes, Egress handshake
    * - DV4
      - The testbench's write-wait bound was the K = 8 figure (250 cycles) as
        a constant, which a legal word at K = 10 (252) could exceed.

@@ -181,8 +181,21 @@ in the 450 ps that its budget leaves.
 The packet processor must take words at the rate at which the elastic buffer
 gives them. While ``egress_ready`` stays low the rings fill, and a context whose
 ring is full when another word completes is flushed and counted in
-``DROP_COUNT`` (Gedrite-DFR interface, Slot table and contexts). An ODU2 on
-eight slots holds 38 to 40 words, about 485 ns of its traffic.
+``DROP_COUNT`` (Gedrite-DFR interface, Slot table and contexts). A ring holds
+five words for each of its context's slots in 1 to 64 and four for each in 65
+to 80:
+
+=============================================== ========== ====================
+Slots of an ODU2 (eight)                        Ring       Traffic it holds
+=============================================== ========== ====================
+all in 1 to 64                                  40 words   about 510 ns
+n in 65 to 80, the rest in 1 to 64              40 - n     about 12.7 ns a word
+all in 65 to 80 (slots 65 to 72 or 73 to 80)    32 words   about 410 ns
+=============================================== ========== ====================
+
+With ten ODU2 on slots 8n - 7 to 8n, as a 10x10G muxponder fills the ODU4 at the
+ten-context level, the contexts on slots 65 to 72 and 73 to 80 have rings of 32
+words, and the other eight of 40.
 
 Resets
 ------
@@ -354,3 +367,81 @@ and the same extraction finished once the layer was gone. It has no entry in
 the layer map, so the map loses nothing more. The check that the routed GDS
 holds no shape on V7 or above is unchanged. Every other file of the platform is
 copied unchanged.
+
+Ten-context level
+-----------------
+
+A line port that serves a 10x10G muxponder (ten ODU2 on all 80 slots) takes the
+ten-context level ``dfr10``: the same RTL with ``CONTEXTS`` = 10, in its own
+outline, with its own views. Its top ``dfr10_top`` holds ``dfr_top`` as
+``u_dfr`` and has the same ports, so everything above holds for it except
+what this section states. Its views carry the cell name ``dfr10_top``, so that
+a chip cannot take one level's abstract for the other's.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 232.63 um wide and 155.81 um tall (36,246 um2), with the core 1.08
+um inside it. The pins keep the edges of ``dfr`` at other positions, which the
+final layout gives (layout run 42):
+
+======= ====== ========================================================= ===============================
+Edge    Layer  Pins                                                      Position (um)
+======= ====== ========================================================= ===============================
+west    M4     ``lane_data[159:0]``, ``lane_valid[3:0]``                 y = 42 to 120
+north   M5     ``fec_tx_data[127:0]``, ``fec_tx_valid``, ``fec_tx_sof``  x = 69 to 82 (west of centre)
+north   M5     ``fec_rx_data[127:0]``, ``fec_rx_valid``, ``fec_rx_sof``  x = 116 to 155 (east of centre)
+east    M4     every ``egress_`` pin                                     y = 1 to 41
+south   M5     ``rst_n``, ``presetn``, ``clk``, ``pclk``                 x = 1.7, 77.0, 78.3, 79.9
+south   M5     ``apb_`` pins that the block reads or drives              x = 1 to 124
+south   M5     ``scan_en``                                               x = 105.7
+south   M5     ``scan_in[43:0]``, ``scan_out[43:0]``                     x = 2 to 230
+area    M7     ``VDD``, ``VSS``                                          straps of the full height
+======= ====== ========================================================= ===============================
+
+Bumps and drop
+~~~~~~~~~~~~~~
+
+The bump grid, its pitch, the alternation of the rails by column and the
+bundles of nine M7 straps are those of ``dfr``. The offset differs: the rows
+are centred on the die, so that each rail's side bands match.
+
+====== ======================= ===================
+Rail   Columns (x, um)         Rows (y, um)
+====== ======================= ===================
+VDD    16.3, 116.3, 216.3      27.9, 77.9, 127.9
+VSS    66.3, 166.3             27.9, 77.9, 127.9
+====== ======================= ===================
+
+A copy's origin therefore lies at x = X_VDD - 16.3 um (mod 100 um) and
+y = Y_bump - 27.9 um (mod 50 um). The M6 straps stand every 2.16 um (28.4% of
+the M6 tracks, 27.2% of the M7 tracks), since the side bands beyond the outer
+VSS columns are 66 um wide.
+
+On layout run 42, with the sign-off's power of its instances on the
+testbench's workload and 2.0 mW a register file, each rail carries 41.3 mW and
+65.6 mA. The worst drop in the block is 14.5 mV (2.30%) on VDD, beside deskew
+bank 1 at (68.8, 151.5) um, and 17.7 mV (2.81%) on VSS, at the north-west
+corner (3.5, 149.0) um, which leaves the chip 4.4 mV (0.70%) on VDD and 1.2 mV
+(0.19%) on VSS. The largest bump current is 11.7 mA on VDD at (16.3, 127.9) and
+18.5 mA on VSS at (66.3, 127.9). The IR view ``views/dfr10_top_ir.csv`` gives
+every site.
+
+Rings, latency and scan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With ten ODU2 on slots 8n - 7 to 8n, the contexts on slots 65 to 72 and 73 to 80
+have rings of 32 words, about 410 ns of traffic (Egress handshake above). A
+word waits at most 250 cycles for its bank write at ten contexts (248 at
+eight), and the append stays at the fifth edge. The 25,819 flops lie on 44
+chains: 43 on ``clk`` (``scan_in[0]`` to ``[42]``) and one of 84 flops on
+``pclk`` (``scan_in[43]``), the longest of 599 flops.
+
+Views
+~~~~~
+
+``make -f dfr10.mk views`` builds them into ``build/flow10/views/``, and
+``views/`` holds the committed copies (``dfr10_top.lef``,
+``dfr10_top_SS.lib``, ``dfr10_top_TT.lib``, ``dfr10_top_FF.lib``,
+``dfr10_top_func.sdc``, ``dfr10_top_shift.sdc``, ``dfr10_top_ir.csv``), which
+its sign-off compares with those built.

@@ -171,7 +171,9 @@ more.
 
 Each slot owns a fixed part (granule) of the elastic buffer: slots 1 to 64 five
 words each, slots 65 to 80 four words each, 384 words in all. A context's ring
-is made of its slots' granules, so an ODU2 on eight slots holds 38 to 40 words.
+is made of its slots' granules, five words for each of its slots in 1 to 64 and
+four for each in 65 to 80, so an ODU2 on eight slots holds 32 to 40 words: 40
+with all its slots in 1 to 64, 32 with all of them in 65 to 80.
 When a context's ring is full and another word completes, the context is
 flushed as above and ``DROP_COUNT`` of the context counts once.
 

@@ -539,3 +539,45 @@ d104c2d, DR24), four registered arrays declared packed (3648859, DR26), the
 slot search's priority for contexts with a Cm in force (3871fff, DV1) and the
 GMP decision unit's assertions waiting for the first reset (9e73d67).
 
+
+Ten-context level
+-----------------
+
+The level ``dfr10`` serves a line port of a 10x10G muxponder, which maps ten
+ODU2 of eight slots each into all 80 slots. Its top ``dfr10_top`` holds
+``dfr_top`` as ``u_dfr`` with ``CONTEXTS`` = 10 and ``SCAN_CHAINS`` = 44, set
+by the level's build, so the RTL's defaults stay those of ``dfr``. Ports,
+clocks, modes, constraints, port budgets, memories and the carving of the
+elastic buffer by slot are the same. What follows from K = 10:
+
+============================================ ============================== ==============================
+Quantity                                     ``dfr`` (K = 8)                ``dfr10`` (K = 10)
+============================================ ============================== ==============================
+slots a context knows ahead, L               3                              4
+words a bank can hold, B                     8                              10
+bank empty after                             11 cycles                      13 cycles
+word's wait for its bank write, at most      248 cycles                     250 cycles
+append to commit, at most                    250 cycles                     252 cycles
+flops, scan chains                           23,332 on 41 chains            25,819 on 44 chains
+cells after synthesis                        80,556                         90,983
+============================================ ============================== ==============================
+
+The search's answer still comes in time (K + 2 = 12 <= 4L - 1 = 15), and every
+bank is empty within the 17 words of a row that hold no slot byte.
+
+The outline follows the rule of ``dfr``: 1.5 times as wide as tall, with the
+cells and macros of the first synthesis at 48% of the core. It is frozen at a
+die of 232.627 x 155.812 um (36,246 um2) since the first routed layout held
+timing, and the outline check holds the final layout to it. The floorplan
+keeps the data flow of ``dfr`` and is computed from the core and the macros,
+not copied: lanes on the west edge, the FEC port on the north edge
+(``fec_tx`` west of ``fec_rx``), the egress on the east edge, clocks, resets,
+APB and scan on the south edge, the deskew columns west of centre and the
+elastic-buffer columns in the east facing their logic. The accumulator band
+holds ten accumulators, the block's densest wiring.
+
+The power grid keeps the 50 um bump pitch, the alternation of the rails by
+column and the nine-strap bundles. The bump offset of (16.3, 27.9) um centres
+the rows on the die, and the M6 straps stand every 2.16 um, since the side
+bands beyond the outer VSS columns are 66 um wide. The grid takes 28.4% of the
+M6 tracks and 27.2% of the M7 tracks.

@@ -28,6 +28,7 @@ SIGNOFF_POWER_DIR := build/signoff-power10
 SIGNOFF_OUT := build/signoff-full10
 PICTURE := doc/layout_dfr10.png
 PICTURE_GRID := doc/layout_dfr10_grid.png
+PICTURE_FLAGS := -rd strip=u_dfr
 # The outline is frozen since the first routed layout held timing (layout run
 # 41): the die of 232.627 x 155.812 um (36,246 um2) that DIE_AREA states in
 # flow/dfr10/floorplan.mk, which the outline check holds. With FAx1 barred the

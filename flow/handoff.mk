@@ -7,7 +7,7 @@
 #   MODE_SDC_PATTERN  each mode's constraints, % for the mode's name
 #   SIGNOFF_POWER_DIR the sign-off's folder for its power check alone
 #   SIGNOFF_OUT       the sign-off's folder for a whole run
-#   PICTURE, PICTURE_GRID  the layout pictures
+#   PICTURE, PICTURE_GRID  the layout pictures; PICTURE_FLAGS further -rd options
 #   OUTLINE_FLAGS     the outline check's further options (--die W H)
 # and the flow's BUILD, STAMPS, KIT, ORFS, ORFS_RESULTS, FLOORPLAN_DEF,
 # FINAL_DEF, FINAL_GDS, FINAL_NETLIST and VIEWS.
@@ -173,7 +173,7 @@ final-checks-bad: check-gds-layers-bad grid-share-bad slvt-share-bad check-outli
 .PHONY: picture
 picture: $(STAMPS)/final.done
 	QT_QPA_PLATFORM=offscreen klayout -z -rd def_path=$(FINAL_DEF) -rd lef_dir=$(KIT)/lef -rd config=$(LEVEL_CONFIG) \
-	  -rd out=$(PICTURE) -rd grid=$(PICTURE_GRID) -r scripts/layout_picture.py
+	  -rd out=$(PICTURE) -rd grid=$(PICTURE_GRID) $(PICTURE_FLAGS) -r scripts/layout_picture.py
 
 check-gds-layers: $(STAMPS)/gds.done
 	$(PYTHON) scripts/check_gds_layers.py --gds $(FINAL_GDS) --layer-map $(INSTALLED_LAYER_MAP)

@@ -1,7 +1,9 @@
 # draws doc/layout.png (register files, cells by unit, pins) and
 # doc/layout_grid.png (M5 to M7 straps, bump sites) from the final DEF, as make
 # picture runs it. Run it with klayout -z: under -zz Qt has no font database
-# and crashes on the first label.
+# and crashes on the first label. -rd strip=PREFIX drops a wrapper's instance
+# name (u_dfr at dfr10) from the front of every instance, so that the units
+# are found by their names in dfr_top.
 import glob
 import math
 import re
@@ -86,6 +88,13 @@ def cell_sizes(folder):
     return sizes
 
 
+STRIP = globals().get("strip", "")
+
+
+def unwrapped(name):
+    return name[len(STRIP) + 1:] if STRIP and name.startswith(STRIP + ".") else name
+
+
 def read_def(path):
     design = {"components": [], "pins": [], "special": [], "nets": []}
     section = None
@@ -117,7 +126,7 @@ def read_def(path):
                     statement += next(lines)
                 place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", statement)
                 if place:
-                    design["components"].append((words[1], words[2], float(place.group(1)) / units,
+                    design["components"].append((unwrapped(words[1]), words[2], float(place.group(1)) / units,
                                                  float(place.group(2)) / units, place.group(3)))
 
             elif section == "PINS" and key == "-":
@@ -152,7 +161,7 @@ def read_def(path):
                     continue
                 for inst, pin in re.findall(r"\( (\S+) (\S+) \)", line.split(" + ")[0]):
                     if inst != "PIN" and pin not in SKIPPED_PINS:
-                        design["nets"][-1].append(inst)
+                        design["nets"][-1].append(unwrapped(inst))
                 if " + " in line or line.rstrip().endswith(";"):
                     connecting = False
     return design
@@ -305,7 +314,11 @@ def pin_color(name):
 def draw_floorplan(design, sizes, path):
     unit = assign_units(design)
     die = design["die"]
-    entries = [(label, value) for label, _, value in UNITS]
+    # the tributaries' range as the layout holds it
+    tributaries = {int(match.group(1)) for name, *_ in design["components"]
+                   for match in [re.match(r"g_tributary\\\[(\d+)\\\]", name)] if match}
+    span = f"[0:{max(tributaries)}]" if tributaries else "[0:7]"
+    entries = [(label.replace("[0:7]", span), value) for label, _, value in UNITS]
     entries.append(("clock tree, cells of no unit", OTHER_COLOR))
     rows = math.ceil((len(entries) + 2) / 3)
     legend_top = 56
@@ -484,11 +497,12 @@ def draw_grid(design, sizes, config, path):
 
         canvas.outline(*die, color("#000000"), 1)
 
-        # bump grid from (10, 10) um in the block's frame
-        for column in range(10, int(die[2]) + 1, 50):
-            canvas.text(canvas.x(column), canvas.y(die[1]) + 12, f"{column}", 10, "#404040", align="center")
-        for row in range(10, int(die[3]) + 1, 50):
-            canvas.text(canvas.x(die[0]) - 6, canvas.y(row), f"{row}", 10, "#404040", align="right")
+        # the bump grid's columns and rows in the block's frame
+        sites = bump_sites(config)
+        for column in sorted({round(cx, 1) for _, cx, _, _ in sites}):
+            canvas.text(canvas.x(column), canvas.y(die[1]) + 12, f"{column:g}", 10, "#404040", align="center")
+        for row in sorted({round(cy, 1) for _, _, cy, _ in sites}):
+            canvas.text(canvas.x(die[0]) - 6, canvas.y(row), f"{row:g}", 10, "#404040", align="right")
 
         top = canvas.y(die[1]) + 34
         column = (WIDTH - 2 * MARGIN) / 3

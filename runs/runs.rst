@@ -37,6 +37,7 @@ Run   Stage reached                RTL      WNS ps  TNS ps   Hold ps Overflow  D
 39    global route, dfr10          ff729be  +38.9   0        +10.0   5         n/a    n/a       r11_ten_context_level
 40    global route, dfr10          ff729be  +43.2   0        +10.0   0         n/a    n/a       r11_ten_context_level
 41    GDS, after ECO, dfr10        ff729be  +55.2   0        +9.7    0         0      n/a       r11_ten_context_level
+42    GDS, after ECO, dfr10        32c1f70  +62.2   0        +9.7    0         0      17,125    r12_ten_context_sign_off
 ===== ============================ ======== ======= ======== ======= ========= ====== ========= ====================================
 
 Runs 5, 6, 8, 10, 15, 16, 18 to 24 and 28b changed one setting each and are
@@ -50,7 +51,8 @@ byte for byte, the RTL with the GMP assertions' reset guard as well. Run 36
 is run 35 with the FAx1 full adder barred, whose arc from CON to SN the timing
 views leave out, and it is the layout of release 1.3. Runs 37 to 41 are the
 level ``dfr10`` (CONTEXTS = 10, RTL 32c1f70 under the wrapper of ff729be),
-whose flow commits each record names.
+whose flow commits each record names. Run 42 is run 41 with FAx1 barred, the
+layout of ``dfr10``'s whole sign-off; its area is that at the floorplan.
 
 Releases
 --------

@@ -13,3 +13,19 @@ dfr,setup_slack_ns,0.061418
 dfr,synth_cells,80556
 dfr,timed_endpoints,96984
 dfr,wire_length_um,656813
+dfr10,bench_frame_cycles,1020
+dfr10,bench_ring_depth_8,32
+dfr10,bench_ring_depth_9,32
+dfr10,cell_area_um2,17556
+dfr10,core_area_um2,35399.1
+dfr10,die_area_um2,36246.1
+dfr10,excepted_endpoints,1706
+dfr10,exceptions,18
+dfr10,hold_slack_ns,0.009454
+dfr10,max_delays_ns,3.5
+dfr10,period_ns,1
+dfr10,power_mw,96.4671
+dfr10,setup_slack_ns,0.063656
+dfr10,synth_cells,90973
+dfr10,timed_endpoints,107194
+dfr10,wire_length_um,762118

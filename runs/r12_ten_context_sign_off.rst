@@ -174,7 +174,13 @@ survivors 12, 21, 107 and 108 of release 1.3. ``make -k final-checks
 final-checks-bad`` passed every own check (drop 2.41% and 2.72%, port timing
 within 3 ps) and failed each on its bad input.
 
-No whole sign-off of ``dfr`` had ended when this record was written.
+``signoff run signoff/dfr.toml -j 4 --record`` in the work tree on that
+layout, with the files of commit a2ca72a (after the ten-context level's
+sign-off had ended), took 112 minutes and ended SIGNOFF OPEN: 28 checks
+passed and ``ir`` open at 6.92% and 6.68%, as in release 1.3. Setup +61.4 ps,
+hold +7.0 ps, 94.32 mW, coverage 99.4% and 98.8%, mutants 28 of 30 and 18 of
+20 (survivors 12, 21, 107 and 108), bench 62.5 s. Its figures equal those of
+``runs/signoff.csv``, which it left unchanged.
 
 CI
 --

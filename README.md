@@ -32,7 +32,11 @@ alone.**
   bench, coverage, gatesim and mutants passed on the new testbench with the
   release's figures (28 of 30 and 18 of 20 mutants, the same survivors), and
   every own check of the final block passed and failed on its bad input.
-  No whole sign-off of `dfr` has run since release 1.3. CONTEXTS is 8, the allowed value nearest the planned cell count.
+  A whole `signoff run signoff/dfr.toml --record` in the work tree on that
+  layout, with the files of commit a2ca72a, ended SIGNOFF OPEN again: 28
+  passed, only `ir` open (6.92% and 6.68%), the release's figures unchanged
+  in `runs/signoff.csv`. CONTEXTS is 8, the allowed value nearest the planned
+  cell count.
 - `dfr10` (ten contexts, section below): a whole `signoff run
   signoff/dfr10.toml --record` on layout run 42 (the files of commit 3001b1c;
   later commits change no input of it) ended SIGNOFF OPEN, with 28 checks

@@ -94,7 +94,11 @@ Sign-off figures are from the release 1.3 run on commit 6667b4e (layout run
   bytes to another ring entry) are gaps of the context runs; 28 (bit 4 of a
   byte's context, which no context below 16 sets), 29 and 106 (byte enables
   beyond the fill end, which later bytes overwrite) read as equivalent, which
-  no proof has shown.
+  no proof on main has shown. Branch `mut10` (not merged) holds tests that
+  kill 5 and 105, proofs of 28 (for contexts below 16), 29 and 106 at unit
+  harnesses, an undecided proof of 12, and no reproduction of 98; with its
+  lane run the sign-off's build of the bench at `dfr10` spent over 19 minutes
+  on one file in a CI trial, which was stopped.
 - The testbench's runs take 55 to 67 s in the sign-off at `dfr` and 112 s at
   `dfr10`, over the 40 s that keeps gatesim and mutants quick.
 - The skew limit is derived for even valid patterns on the lanes; uneven

@@ -208,7 +208,9 @@ it rises. A pulse that covers no rising edge of the clock is not seen. The
 shortest resets that the testbench applies are 5 ``clk`` cycles on ``rst_n``
 and 4 ``pclk`` cycles on ``presetn``.
 
-A reset of one domain alone is allowed at any time:
+A reset of one domain alone is allowed at any time. At power-up ``rst_n`` must
+stay low until ``presetn`` has been low for three rising edges of ``pclk``. Each
+reset applied alone has this effect:
 
 =========== ======= ==========================================================================
 Reset       Clock   Effect when applied alone

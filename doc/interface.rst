@@ -99,7 +99,8 @@ synchronous scrambler of ITU-T G.709, clause 11.2 (generator 1 + x + x^3 + x^12 
 x^16, set to all ones at the first bit of the byte after the FAS) is removed, and
 the sixth FAS byte is restored to 28. ``fec_tx_sof`` marks word 0 of each frame.
 Word w of a frame holds bytes 16w to 16w+15 of the frame in row order. Columns
-3,825 to 4,080 (the FEC redundancy) are passed as received.
+3,825 to 4,080 (the FEC redundancy) are descrambled like the rest of the frame
+and otherwise passed unchanged.
 
 The decoder returns corrected words on ``fec_rx`` in the same format, with any
 fixed latency and with gaps (``fec_rx_valid`` low) anywhere. The frame position
@@ -123,8 +124,9 @@ end of one round and the start of the next.
 The OPU4 multiframe indicator (OMFI, row 4, column 16) counts 0 to 79. The block
 keeps its own OMFI, one more than the last frame's, and uses it for the whole
 frame, since the OMFI byte arrives after the bytes that it governs. The kept OMFI
-follows the received OMFI only when the received value has counted up correctly
-in three consecutive frames and disagreed with the kept value in each of them.
+follows the received OMFI only when three received values in consecutive full
+frames count up (v, v + 1, v + 2) and each disagrees with the kept value. The
+next frame then takes v + 3. Frames cut short are skipped.
 A single corrupted OMFI therefore changes nothing and counts in
 ``OMFI_ERROR_COUNT``. From reset the first three consecutive, counting received
 values set the kept OMFI. The kept OMFI steps only at the end of a full frame,
@@ -184,7 +186,8 @@ A context of type GFP carries an ODU2 or an ODUflex, a frame of 4 rows of 3,824
 bytes, whose frame alignment signal F6 F6 F6 28 28 28 starts the frame. The block
 searches every byte position of the context's byte stream. After one FAS it
 expects the next exactly 15,296 bytes later at the same position; finding it
-puts the context in frame. Five consecutive missing FAS take it out of frame.
+puts the context in frame. While a candidate waits for its confirmation, no
+other FAS is taken. Five consecutive missing FAS take it out of frame.
 While in frame, columns 1 to 16 of each row are removed and the remaining 3,808
 bytes of every row (the OPU payload, columns 17 to 3,824) form a continuous GFP
 stream (ITU-T G.709, clause 17.4, GFP mapping into OPUk).
@@ -197,7 +200,8 @@ with B6 AB 31 E0. In the hunt state every byte position is tried. A correct
 cHEC moves the context to presync, and a correct header at the next expected
 position (4 + PLI bytes later) moves it to sync (DELTA = 1). In sync a header
 with a wrong cHEC returns the context to hunt and counts in
-``HEC_ERROR_COUNT``. Single-error correction of the core header is not done.
+``HEC_ERROR_COUNT``. Loss of the LO frame returns GFP to hunt. Single-error
+correction of the core header is not done.
 The payload area is descrambled with the self-synchronous x^43 + 1 descrambler,
 which runs over payload area bits only and holds its state across core headers.
 
@@ -237,13 +241,16 @@ a packet starts at byte ``egress_first``. When both are set and ``egress_first``
 is greater than ``egress_last``, the word ends one packet and starts the next;
 when ``egress_first`` is 0 and ``egress_last`` is 15, the word holds a whole
 16-byte packet. With neither mark, all 16 bytes belong to the open packet. Bytes
-outside a packet are not valid. Words that hold no packet byte are not sent.
+outside a packet are not valid. Apart from the closing word of a packet cut
+short, words that hold no packet byte are not sent.
 
 A packet cut short (its context flushed, or the LO frame lost, in mid-packet)
-ends with ``egress_eop`` and ``egress_error`` both set, and its bytes are not
-meaningful. For a CBR context ``egress_error`` marks the first word after a
-flush, since bytes were lost before it. ``egress_context`` is the context
-number. ``egress_sop``, ``egress_eop`` and ``egress_error`` are low whenever
+ends with a word of its own that holds no packet byte, with ``egress_eop``,
+``egress_error`` and ``egress_last`` 15, and its bytes are not meaningful. For a
+CBR context ``egress_error`` marks the first word after a flush, since bytes
+were lost before it. On a CBR word ``egress_sop`` and ``egress_eop`` are low,
+and ``egress_first`` and ``egress_last`` have no meaning. ``egress_context`` is
+the context number. ``egress_sop``, ``egress_eop`` and ``egress_error`` are low whenever
 ``egress_valid`` is low.
 
 The egress absorbs the full rate of the elastic buffer. With ``egress_ready``
@@ -257,9 +264,9 @@ APB
 ---
 
 The slave follows the AMBA APB protocol (version 2.0, with ``pready`` and
-``pslverr``). Every access waits at least 4 ``pclk`` cycles (``apb_pready``
-low) while it crosses into the core. Addresses are byte addresses of 32-bit
-registers, ``apb_paddr[1:0]`` are ignored, unused addresses read 0 and ignore
+``pslverr``). Every access waits at least 4 ``pclk`` cycles of its access
+phase with ``apb_pready`` low while it crosses into the core. Addresses are
+byte addresses of 32-bit registers, ``apb_paddr[1:0]`` are ignored, unused addresses read 0 and ignore
 writes, without an error. A write of a read-only register does nothing.
 
 Reset of one domain alone
@@ -275,10 +282,13 @@ its reset had ended, in which case the access ends normally. A short core reset
 (a few ``clk`` cycles) can fall between two ``pclk`` edges and go unseen by the
 slave, so either outcome can follow it. A write ended with ``apb_pslverr`` may
 or may not have taken effect, and a read so ended returns 0. An access that
-completed in the core before the reset returns its correct result, because the
-core's returned data and response are not cleared by its reset. A core reset repeats no access and
-invents none, and no read returns another access's data. The slave sees the core
-leave reset at most 8 ``pclk`` cycles after ``rst_n`` rises.
+the core completed before its reset returns its correct result (the core's
+returned data and response are not cleared by its reset), or ends with
+``apb_pslverr`` where the slave sees the reset first. A core reset repeats no
+access and invents none, and no read returns another access's data. The slave sees the core
+leave reset at most 8 ``pclk`` cycles after ``rst_n`` rises. A core reset ends
+no open packet on the egress. The receiver drops a packet that is open when the
+block is reset.
 
 A reset of ``pclk`` alone (``presetn`` low) clears only the APB slave and its half
 of the crossing. ``apb_pready`` stays low while it lasts. The core keeps
@@ -312,7 +322,9 @@ Address          Name               Access Content
                                            activation pending, bit 8 activation count
                                            (toggles at each activation)
 0x100 + 4s       SLOT[s]            RW     shadow slot table entry of slot s + 1: bit 7
-                                           assigned, bits 4 to 0 context
+                                           assigned, bits 4 to 0 context. A slot assigned
+                                           to a context at or above CONTEXTS carries no
+                                           client bytes
 0x300 + 4c       CONTEXT_TYPE[c]    RW     shadow type: bit 0 = 1 CBR (ODU2e), 0 GFP-F
                                            (ODU2 or ODUflex)
 0x380 + 4c       CONTEXT_STATUS[c]  RO     bits 13 to 0: Cm in force; bit 16: Cm valid;
@@ -326,8 +338,9 @@ Address          Name               Access Content
 0x700            LANE_LOSS_COUNT    RO     a logical lane went out of frame
 0x704            FRAME_COUNT        RO     full OTU4 frames received on ``fec_rx``
 0x708            OMFI_ERROR_COUNT   RO     frames whose received OMFI differed from the
-                                           kept value
-0x70C            DESKEW_ERROR_COUNT RO     alignments lost
+                                           kept value (none before the kept OMFI is set)
+0x70C            DESKEW_ERROR_COUNT RO     alignments lost (none while no alignment
+                                           exists)
 ================ ================== ====== ===============================================
 
 The ODU2e client mapper's clock recovery reads ``CONTEXT_STATUS`` (Cm) and

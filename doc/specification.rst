@@ -292,7 +292,8 @@ and is committed at most 250 cycles after its last byte is appended. The
 testbench derives the bound from its CONTEXTS as 237 + max(B, K + 3) + 2
 and checks it in every run while ``egress_ready`` is held high, on every CBR
 word and on every GFP word of a context that was never flushed, from the append
-of its last byte to its transfer on the egress. It adds 12 cycles for the
+of its last byte (for a GFP word, from the append that completes the
+elastic-buffer word holding its last byte) to its transfer on the egress. It adds 12 cycles for the
 stages of the read side and 2 x K for two rounds of the read round robin. The derivation counts one ``fec_rx`` word
 per cycle. For K above 14 a bank is not always empty by the end of the 17 words,
 and no bound has been derived. A decoder that restarts frames early with

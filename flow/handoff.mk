@@ -194,6 +194,9 @@ grid-share-bad: $(STAMPS)/final.done
 	if $(PYTHON) scripts/grid_share.py --def $(SIM)/bad_straps.def --kit $(KIT) > $(SIM)/bad_straps.log; then \
 	  echo "grid_share passed 6 um straps"; exit 1; fi
 	cat $(SIM)/bad_straps.log
+	if $(PYTHON) scripts/grid_share.py --def tests/cases/grid_narrow_spacing.def --kit $(KIT) > $(SIM)/bad_spacing.log; then \
+	  echo "grid_share passed straps counted with the narrow-wire spacing"; exit 1; fi
+	cat $(SIM)/bad_spacing.log
 
 slvt-share-final: $(STAMPS)/final.done
 	$(PYTHON) scripts/slvt_share.py $(FINAL_NETLIST)

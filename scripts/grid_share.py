@@ -4,7 +4,10 @@
 Usage: grid_share.py --def LAYOUT.def --kit PLATFORM_DIR [--limit PERCENT]
 
 A track is taken when a supply strap lies closer to its centre line than half
-a minimum-width wire plus the layer's minimum spacing.
+a minimum-width wire plus the spacing that the layer's rules ask beside a
+shape of the strap's width. Where the LEF gives a spacing table, a wire beside
+a wide strap needs the table's figure for that width at the longest parallel
+run, which is more than the layer's plain minimum.
 """
 
 import argparse
@@ -21,10 +24,31 @@ def layer_rules(kit):
     for layer in LAYERS:
         block = re.search(rf"^LAYER {layer}\s*\n(.*?)^END {layer}", text, re.M | re.S).group(1)
         width = float(re.search(r"^\s*WIDTH\s+([\d.]+)", block, re.M).group(1))
-        spacing = re.search(r"^\s*SPACING\s+([\d.]+)", block, re.M)
-        table = re.search(r"SPACINGTABLE.*?WIDTH\s+0\.0\s+([\d.]+)", block, re.S)
-        rules[layer] = (width, float(spacing.group(1) if spacing else table.group(1)))
+        plain = re.search(r"^\s*SPACING\s+([\d.]+)\s*;", block, re.M)
+        rows = []
+        table = re.search(r"^\s*SPACINGTABLE\s+PARALLELRUNLENGTH\s+([\d.\s]+?)\s+(WIDTH.*?);", block, re.M | re.S)
+        if table:
+            columns = len(table.group(1).split())
+            for row in re.findall(r"WIDTH\s+([\d.\s]+?)(?=\s*WIDTH|\s*$)", table.group(2)):
+                figures = [float(value) for value in row.split()]
+                if len(figures) != columns + 1:
+                    raise ValueError(f"{layer}: spacing table row '{row.strip()}' has not {columns} spacings")
+                rows.append((figures[0], figures[-1]))
+        if not plain and not rows:
+            raise ValueError(f"{layer}: no spacing in the technology LEF")
+        rules[layer] = (width, float(plain.group(1)) if plain else 0.0, rows)
     return rules
+
+
+def spacing_beside(rule, strap_width):
+    """spacing of a wire beside a strap of the given width (microns): the
+    table's last row whose width the strap exceeds, at its longest run"""
+    _, plain, rows = rule
+    spacing = plain
+    for row_width, row_spacing in rows:
+        if row_width == 0 or strap_width > row_width:
+            spacing = max(plain, row_spacing)
+    return spacing
 
 
 def main():
@@ -36,7 +60,11 @@ def main():
 
     text = Path(arguments.def_file).read_text()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    rules = layer_rules(arguments.kit)
+    try:
+        rules = layer_rules(arguments.kit)
+    except ValueError as error:
+        print(f"grid share: {error}")
+        return 1
     special = text[text.index("\nSPECIALNETS"):text.index("END SPECIALNETS")]
     failed = False
     for layer, axis in LAYERS.items():
@@ -45,7 +73,7 @@ def main():
             print(f"grid share: no {axis} tracks on {layer}")
             return 1
         start, count, step = (int(value) for value in tracks.groups())
-        wire, spacing = rules[layer]
+        wire = rules[layer][0]
         straps = []
         for width, x1, y1, x2, y2 in re.findall(
                 rf"{layer} (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\*|-?\d+) (\*|-?\d+) \)", special):
@@ -55,7 +83,8 @@ def main():
             if (axis == "X" and x1 != x2) or (axis == "Y" and y1 != y2):
                 continue
             straps.append((centre, int(width)))
-        reach = [(centre, width / 2 + (spacing + wire / 2) * units) for centre, width in straps]
+        reach = [(centre, width / 2 + (spacing_beside(rules[layer], width / units) + wire / 2) * units)
+                 for centre, width in straps]
         taken = 0
         for index in range(count):
             position = start + index * step

@@ -9,15 +9,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # VDD columns at x = 100 um * n + 10 um and VSS columns halfway between. Each
 # bump lands on a bundle of nine M7 straps of its own net, centred on its
 # column, so the pad touches one net only. Between the bundles the M7 straps
-# alternate about every 3.3 um. Every strap is 0.544 um wide, the widest that
+# alternate about every 4.1 um. Every strap is 0.544 um wide, the widest that
 # the deck allows on M6 and M7.
 set strap_width 0.544
 set bundle_straps 9
 set bundle_pitch 1.088
-set between_pitch 3.3
+set between_pitch 3.6
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set core_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+
+# A wire beside a strap this wide must keep 0.072 um from it, so a strap
+# centred on a routing track closes 11 tracks and one centred between two
+# closes 12. The M6 straps and the M7 straps between the bundles are therefore
+# centred on the platform's tracks (0.016 um + n * 0.064 um), while each bundle
+# stays centred on its bump column.
+proc on_track {position} {
+  expr {0.016 + round(($position - 0.016) / 0.064) * 0.064}
+}
 
 # strap centres within one 100 um period of the bump grid
 set m7_straps {}
@@ -33,7 +43,7 @@ foreach {start end first second} {10.0 60.0 VSS VDD 60.0 110.0 VDD VSS} {
   set count [expr {int(round(($end - $start) / $between_pitch))}]
   set step [expr {($end - $start) / $count}]
   for {set i 1} {$i < $count} {incr i} {
-    lappend m7_straps [expr {$start + $i * $step}] [expr {$i % 2 ? $first : $second}]
+    lappend m7_straps [on_track [expr {$start + $i * $step}]] [expr {$i % 2 ? $first : $second}]
   }
 }
 
@@ -41,11 +51,14 @@ foreach {start end first second} {10.0 60.0 VSS VDD 60.0 110.0 VDD VSS} {
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-# M5 pairs every 2.7 um and M6 straps every 2.43 um hold the static drop
-# under 3% at the north edge beside the deskew columns and at the east and
-# west edges, 60 um from the nearest VSS column (runs record, grid of run 28).
+# M5 pairs every 2.7 um and M6 straps every 38 tracks (2.432 um) hold the
+# static drop under 3% at the north edge beside the deskew columns and at the
+# east and west edges, 60 um from the nearest VSS column.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width $strap_width -spacing [expr {2.43 - $strap_width}] -pitch 4.86 -offset 1.0
+set m6_step [expr {38 * 0.064}]
+set m6_first [expr {[on_track [expr {$core_y + 1.0 + 0.032}]] - $core_y}]
+add_pdn_stripe -grid core -layer M6 -width $strap_width -spacing [expr {$m6_step - $strap_width}] \
+  -pitch [expr {2 * $m6_step}] -offset $m6_first
 foreach {centre net} $m7_straps {
   set offset [expr {fmod($centre - $core_x + 1000.0, 100.0)}]
   add_pdn_stripe -grid core -layer M7 -nets $net -width $strap_width -pitch 100.0 -offset $offset

@@ -23,11 +23,13 @@ export MACRO_KEEPOUT_Y = $(MACRO_ROWS_HALO_Y)
 
 # power grid
 # the M5 pairs' pitch and offset also place the macros' pin edges between
-# pairs. The M6 straps carry each rail across the 66 um side bands beyond
-# the outer VSS columns, so they stand every 2.16 um (a pair every 4.32 um,
-# 28.4% of the tracks); dfr's 2.43 um left 2.94% on VSS at the east edge of
-# the placed block.
+# pairs. The M6 straps stand every 37 tracks (2.368 um), the most that keeps
+# them under 30% of the tracks. They carry VSS across the 66 um side bands
+# beyond the outer VSS columns, where VDD has 16 um, so three straps in five
+# are VSS, which evens the two rails' drop at the macros of the east and west
+# edges.
 export PDN_TCL = $(LEVEL_DIR)pdn.tcl
 export GRID_M5_PITCH = 2.7
 export GRID_M5_OFFSET = 0.3
-export GRID_M6_PITCH = 4.32
+export GRID_M6_TRACKS = 37
+export GRID_M6_NETS = VSS VDD VSS VDD VSS

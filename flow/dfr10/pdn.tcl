@@ -10,17 +10,27 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # BUMP_ORIGIN_X and VSS columns halfway between. Each bump lands on a bundle
 # of nine M7 straps of its own net, centred on its column, so the pad touches
 # one net only. Between the bundles the M7 straps alternate about every
-# 3.3 um. Every strap is 0.544 um wide, the widest that the deck allows on M6
+# 4.1 um. Every strap is 0.544 um wide, the widest that the deck allows on M6
 # and M7.
 set strap_width 0.544
 set bundle_straps 9
 set bundle_pitch 1.088
-set between_pitch 3.3
+set between_pitch 3.6
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set core_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
 set vdd_column [expr {fmod($::env(BUMP_ORIGIN_X), 100.0)}]
 set vss_column [expr {$vdd_column + 50.0}]
+
+# A wire beside a strap this wide must keep 0.072 um from it, so a strap
+# centred on a routing track closes 11 tracks and one centred between two
+# closes 12. The M6 straps and the M7 straps between the bundles are therefore
+# centred on the platform's tracks (0.016 um + n * 0.064 um), while each bundle
+# stays centred on its bump column.
+proc on_track {position} {
+  expr {0.016 + round(($position - 0.016) / 0.064) * 0.064}
+}
 
 # strap centres within one 100 um period of the bump grid
 set m7_straps {}
@@ -36,7 +46,7 @@ foreach {start end first second} [list $vdd_column $vss_column VSS VDD $vss_colu
   set count [expr {int(round(($end - $start) / $between_pitch))}]
   set step [expr {($end - $start) / $count}]
   for {set i 1} {$i < $count} {incr i} {
-    lappend m7_straps [expr {$start + $i * $step}] [expr {$i % 2 ? $first : $second}]
+    lappend m7_straps [on_track [expr {$start + $i * $step}]] [expr {$i % 2 ? $first : $second}]
   }
 }
 
@@ -44,9 +54,17 @@ foreach {start end first second} [list $vdd_column $vss_column VSS VDD $vss_colu
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-set m6_pitch $::env(GRID_M6_PITCH)
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(GRID_M5_PITCH) -offset $::env(GRID_M5_OFFSET)
-add_pdn_stripe -grid core -layer M6 -width $strap_width -spacing [expr {$m6_pitch / 2 - $strap_width}] -pitch $m6_pitch -offset 1.0
+
+# M6 straps every GRID_M6_TRACKS tracks, their nets repeating as GRID_M6_NETS
+set m6_step [expr {$::env(GRID_M6_TRACKS) * 0.064}]
+set m6_nets $::env(GRID_M6_NETS)
+set m6_period [expr {$m6_step * [llength $m6_nets]}]
+set m6_first [expr {[on_track [expr {$core_y + 1.0 + 0.032}]] - $core_y}]
+for {set i 0} {$i < [llength $m6_nets]} {incr i} {
+  add_pdn_stripe -grid core -layer M6 -nets [lindex $m6_nets $i] -width $strap_width -pitch $m6_period \
+    -offset [expr {$m6_first + $i * $m6_step}]
+}
 foreach {centre net} $m7_straps {
   set offset [expr {fmod($centre - $core_x + 1000.0, 100.0)}]
   add_pdn_stripe -grid core -layer M7 -nets $net -width $strap_width -pitch 100.0 -offset $offset

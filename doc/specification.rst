@@ -180,6 +180,12 @@ The units below follow the data. Each is one module in one file.
   Time-shared. Checks the cHEC at all 16 byte positions (with the last three bytes
   of the previous word), follows up to four core headers in one word, removes
   idle frames, descrambles the payload area and marks packet starts and ends.
+  When a header of the word fails its cHEC, the hunt resumes in the same word
+  at the lowest good header that starts after the failed header's first byte,
+  and again after each later failure in the word. The descrambler history
+  and the delivery check of the next packet count from the header found. A
+  word can hold two failures in sync, and ``HEC_ERROR_COUNT`` then counts
+  two.
 
 ``context_state``
   Holds each context's LO framer and GFP state and forwards it between

@@ -107,6 +107,7 @@ module dfr_top #(
   logic [CONTEXTS-1:0]     gfp_in_sync;
   logic [CONTEXTS-1:0]     packet_event;
   logic [CONTEXTS-1:0]     hec_error_event;
+  logic [CONTEXTS-1:0]     hec_error_double;
 
   // ingress: lanes in, aligned and descrambled OTU4 words out
   // expects in dfr_top: clk, reset (core reset_sync output), scan_en,
@@ -532,33 +533,34 @@ module dfr_top #(
   gfp_delineator #(
     .CONTEXTS (CONTEXTS)
   ) u_gfp_delineator (
-    .clk             (clk),
-    .reset           (reset),
-    .scan_en         (scan_en),
-    .flush           (flush),
-    .lo_valid        (lo_valid),
-    .lo_context      (lo_context),
-    .lo_marker       (lo_marker),
-    .lo_cbr          (lo_cbr),
-    .lo_dead         (lo_dead),
-    .lo_payload      (lo_payload),
-    .lo_lost         (lo_lost),
-    .lo_tail         (lo_tail),
-    .lo_data         (lo_data),
-    .gfp_valid       (gfp_valid),
-    .gfp_context     (gfp_context),
-    .gfp_marker      (gfp_marker),
-    .gfp_cbr         (gfp_cbr),
-    .gfp_dead        (gfp_dead),
-    .gfp_client      (gfp_client),
-    .gfp_sop         (gfp_sop),
-    .gfp_first       (gfp_first),
-    .gfp_eop         (gfp_eop),
-    .gfp_last        (gfp_last),
-    .gfp_error       (gfp_error),
-    .gfp_data        (gfp_data),
-    .gfp_in_sync     (gfp_in_sync),
-    .hec_error_event (hec_error_event)
+    .clk              (clk),
+    .reset            (reset),
+    .scan_en          (scan_en),
+    .flush            (flush),
+    .lo_valid         (lo_valid),
+    .lo_context       (lo_context),
+    .lo_marker        (lo_marker),
+    .lo_cbr           (lo_cbr),
+    .lo_dead          (lo_dead),
+    .lo_payload       (lo_payload),
+    .lo_lost          (lo_lost),
+    .lo_tail          (lo_tail),
+    .lo_data          (lo_data),
+    .gfp_valid        (gfp_valid),
+    .gfp_context      (gfp_context),
+    .gfp_marker       (gfp_marker),
+    .gfp_cbr          (gfp_cbr),
+    .gfp_dead         (gfp_dead),
+    .gfp_client       (gfp_client),
+    .gfp_sop          (gfp_sop),
+    .gfp_first        (gfp_first),
+    .gfp_eop          (gfp_eop),
+    .gfp_last         (gfp_last),
+    .gfp_error        (gfp_error),
+    .gfp_data         (gfp_data),
+    .gfp_in_sync      (gfp_in_sync),
+    .hec_error_event  (hec_error_event),
+    .hec_error_double (hec_error_double)
   );
 
   egress_packer #(
@@ -684,6 +686,7 @@ module dfr_top #(
     .packet_event       (packet_event),
     .jc_error_event     (jc_error_event),
     .hec_error_event    (hec_error_event),
+    .hec_error_double   (hec_error_double),
     .drop_event         (drop_event),
     .lane_loss_event    (lane_loss_event),
     .frame_event        (frame_event),

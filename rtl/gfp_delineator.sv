@@ -30,7 +30,8 @@ module gfp_delineator #(
   output logic [127:0]        gfp_data,
 
   output logic [CONTEXTS-1:0] gfp_in_sync,
-  output logic [CONTEXTS-1:0] hec_error_event
+  output logic [CONTEXTS-1:0] hec_error_event,
+  output logic [CONTEXTS-1:0] hec_error_double
 );
 
   localparam logic [1:0] HUNT    = 2'd0;
@@ -63,14 +64,18 @@ module gfp_delineator #(
     end
   endfunction
 
-  function automatic logic [3:0] lowest_of_16(input logic [15:0] bits);
+  function automatic logic [15:0] lowest_one(input logic [15:0] bits);
     logic [15:0] covered;
-    logic [15:0] single;
     covered = bits;
     for (int step = 1; step < 16; step = step * 2) begin
       covered = covered | (covered << step);
     end
-    single = bits & ~(covered << 1);
+    return bits & ~(covered << 1);
+  endfunction
+
+  function automatic logic [3:0] lowest_of_16(input logic [15:0] bits);
+    logic [15:0] single;
+    single = lowest_one(bits);
     lowest_of_16 = '0;
     for (int j = 0; j < 16; j++) begin
       if (single[j]) begin
@@ -114,6 +119,10 @@ module gfp_delineator #(
     return 12 * k - (k * (k - 1)) / 2 + j - k - 4;
   endfunction
 
+  function automatic int resume_bit(input int f, input int j);
+    return 15 * f - (f * (f - 1)) / 2 + j - f - 1;
+  endfunction
+
   // first stage: header check at every position and the chain end from each
   // start, resolved backwards since a chain only moves up by 4 or more bytes
   logic [151:0] first_window;
@@ -124,9 +133,11 @@ module gfp_delineator #(
   logic [3:0]   first_hunt;
   logic [15:0]  first_chain [16];
   logic [77:0]  first_chain_packed;
+  logic [119:0] first_resume_packed;
 
   always_comb begin
-    candidate_t found;
+    candidate_t  found;
+    logic [15:0] lowest;
     first_window = {lo_tail, lo_data};
     for (int k = 15; k >= 0; k--) begin
       found = candidate(first_window, k);
@@ -157,6 +168,14 @@ module gfp_delineator #(
         first_chain_packed[chain_bit(k, j)] = first_chain[k][j];
       end
     end
+
+    // the lowest good header past each position, where a hunt resumes
+    for (int f = 0; f < 15; f++) begin
+      lowest = lowest_one(first_ok & (16'hFFFE << f));
+      for (int j = f + 1; j < 16; j++) begin
+        first_resume_packed[resume_bit(f, j)] = lowest[j];
+      end
+    end
   end
 
   logic         stage1_valid;
@@ -175,6 +194,7 @@ module gfp_delineator #(
   logic         stage1_found;
   logic [3:0]   stage1_hunt;
   logic [77:0]  stage1_chain;
+  logic [119:0] stage1_resume;
   logic         stage1_clk;
 
   clock_gate u_stage1_gate (
@@ -194,6 +214,7 @@ module gfp_delineator #(
     stage1_found <= first_found;
     stage1_hunt <= first_hunt;
     stage1_chain <= first_chain_packed;
+    stage1_resume <= first_resume_packed;
   end
 
   always_ff @(posedge clk) begin
@@ -263,11 +284,12 @@ module gfp_delineator #(
   logic [3:0]  start;
   logic [3:0]  term;
   logic        fail;
+  logic [3:0]  chain_end;
   logic        delivered;
-  logic [15:0] header_ends;
   logic [15:0] header_bytes;
   logic        acquire;
   logic [15:0] keep;
+  logic [15:0] keep_history;
   logic        sop;
   logic [3:0]  first;
   logic        eop;
@@ -275,6 +297,7 @@ module gfp_delineator #(
   logic        close;
   logic        client;
   logic        hec_error;
+  logic        hec_error_again;
 
   always_comb begin
     for (int k = 0; k < 16; k++) begin
@@ -282,6 +305,139 @@ module gfp_delineator #(
       words[k] = length_words(stage1_window, k);
       carry[k] = length_carry(stage1_window, k);
     end
+  end
+
+  // resumed hunt: after a chain from each position fails, the lowest good
+  // header past the bad one and where the chain from there ends
+  typedef struct packed {
+    logic       found;
+    logic [3:0] head;
+    logic [3:0] term;
+    logic       single;
+    logic       counted;
+  } resume_t;
+
+  resume_t resume [16];
+
+  function automatic logic [15:0] past_of(input logic [15:0] lowest [16], input logic [3:0] bad,
+                                          input int from);
+    past_of = '0;
+    for (int f = from; f < 16; f++) begin
+      past_of = past_of | (bad == 4'(f) ? lowest[f] : 16'd0);
+    end
+  endfunction
+
+  always_comb begin
+    logic [15:0] lowest [16];
+    logic [15:0] past;
+    logic [15:0] synced;
+    resume_t     own [16];
+    resume_t     beyond [16];
+
+    for (int f = 0; f < 16; f++) begin
+      lowest[f] = '0;
+      for (int j = f + 1; j < 16; j++) begin
+        lowest[f][j] = stage1_resume[resume_bit(f, j)];
+      end
+    end
+
+    // a good header whose next one is good too reaches sync
+    for (int j = 0; j < 16; j++) begin
+      synced[j] = stage1_ok[header[j].next];
+      own[j].found = 1'b1;
+      own[j].head = 4'(j);
+      own[j].term = stage1_term[j];
+      own[j].single = stage1_term[j] == 4'(j);
+      own[j].counted = 1'b0;
+    end
+
+    // a chain from a good header fails 4 or more bytes on, so its entry
+    // reads only those 5 or more bytes on. This keeps the resolution three
+    // steps deep rather than fifteen.
+    for (int j = 15; j >= 0; j--) begin
+      past = past_of(lowest, stage1_term[j], j + 4);
+      beyond[j] = '0;
+      for (int m = j + 5; m < 16; m++) begin
+        if (past[m]) begin
+          beyond[j] = beyond[j] | (stage1_fail[m] ? beyond[m] : own[m]);
+        end
+      end
+      beyond[j].counted = beyond[j].counted | synced[j];
+    end
+
+    // from a start, good or not
+    for (int k = 0; k < 16; k++) begin
+      past = past_of(lowest, stage1_term[k], k);
+      resume[k] = '0;
+      for (int j = k + 1; j < 16; j++) begin
+        if (past[j]) begin
+          resume[k] = resume[k] | (stage1_fail[j] ? beyond[j] : own[j]);
+        end
+      end
+    end
+  end
+
+  // leading bytes of a next header that ends in the next word
+  function automatic logic [15:13] leading(input logic [3:0] position, input logic [11:0] remaining,
+                                           input logic step_up, input logic step_down);
+    leading = '0;
+    if (position <= 4'd2
+        && ((remaining == 12'd0 && !step_up && !step_down) || (remaining == 12'd1 && step_down))) begin
+      for (int j = 13; j < 16; j++) begin
+        leading[j] = position <= 4'(j - 13);
+      end
+    end
+  endfunction
+
+  // per position: the state that a chain ending there leaves, the header
+  // bytes of the chain from there, and the bytes kept after a hunt resumed
+  // there
+  delineation_t ending [16];
+  logic [15:0]  nonzero;
+  logic [15:13] lead_at [16];
+  logic [15:0]  chain_bytes [16];
+  logic [15:0]  resume_keep [16];
+  logic [15:0]  resume_history [16];
+
+  always_comb begin
+    logic [15:0] ends;
+    for (int k = 0; k < 16; k++) begin
+      ending[k] = '0;
+      ending[k].remaining = words[k];
+      ending[k].step_up = carry[k] == 2'd2;
+      ending[k].step_down = carry[k] == 2'd0;
+      ending[k].position = header[k].next;
+      nonzero[k] = words[k] != '0;
+      lead_at[k] = leading(ending[k].position, words[k], ending[k].step_up, ending[k].step_down);
+
+      ends = '0;
+      ends[k] = 1'b1;
+      for (int j = k + 4; j < 16; j++) begin
+        ends[j] = stage1_chain[chain_bit(k, j)];
+      end
+      chain_bytes[k] = '0;
+      for (int j = 0; j < 16; j++) begin
+        for (int e = j; e < 16 && e <= j + 3; e++) begin
+          chain_bytes[k][j] = chain_bytes[k][j] | ends[e];
+        end
+        resume_history[k][j] = !chain_bytes[k][j] && j > k;
+        resume_keep[k][j] = !chain_bytes[k][j] && (state.mode != HUNT || j > k);
+      end
+    end
+  end
+
+  always_comb begin
+    delineation_t normal;
+    delineation_t again;
+    delineation_t countdown;
+    resume_t      picked;
+    logic [15:0]  start_bytes;
+    logic         found;
+    logic [3:0]   again_end;
+    logic [3:0]   again_head;
+    logic [15:13] lead;
+    logic [15:0]  keep_again;
+    logic [15:0]  history_again;
 
     active = stage1_payload && !stage1_marker;
     restart = stage1_marker || stage1_lost;
@@ -294,36 +450,66 @@ module gfp_delineator #(
     header_here = state.mode != HUNT && skip_zero;
     start_valid = state.mode == HUNT ? stage1_found : header_here;
     start = state.mode == HUNT ? stage1_hunt : state.position;
-    term = stage1_term[start];
-    fail = stage1_fail[start];
+    // tables read at the start are read at both candidates, each selected
+    // by a register, and then chosen by the mode
+    if (state.mode == HUNT) begin
+      term = stage1_term[stage1_hunt];
+      fail = stage1_fail[stage1_hunt];
+      picked = resume[stage1_hunt];
+      start_bytes = chain_bytes[stage1_hunt];
+    end else begin
+      term = stage1_term[state.position];
+      fail = stage1_fail[state.position];
+      picked = resume[state.position];
+      start_bytes = chain_bytes[state.position];
+    end
+
+    normal = ending[term];
+    normal.mode = (state.mode == HUNT && stage1_term[stage1_hunt] == stage1_hunt) ? PRESYNC : SYNC;
+    normal.open = normal.mode == SYNC && nonzero[term];
+    normal.fresh = normal.open && term == 4'd15;
+
+    // resumed hunt, selected beside the chain from the start and chosen by
+    // fail alone, because the resolution arrives late
+    found = picked.found;
+    again_end = picked.term;
+    again_head = picked.head;
+    again = ending[again_end];
+    again.mode = picked.single ? PRESYNC : SYNC;
+    again.open = !picked.single && nonzero[again_end];
+    again.fresh = again.open && again_end == 4'd15;
+    if (!found) begin
+      again = '0;
+    end
+    chain_end = fail ? again_end : term;
+
+    countdown = state;
+    if (state.step_up) begin
+      countdown.step_up = 1'b0;
+    end else if (!state.step_down) begin
+      countdown.step_down = 1'b1;
+    end else begin
+      countdown.remaining = state.remaining - 12'd1;
+    end
+    countdown.open = state.open && !(skip_one && state.position <= 4'd3);
+    countdown.fresh = 1'b0;
 
     state_next = state;
     delivered = 1'b0;
+    lead = '0;
     if (restart) begin
       state_next = '0;
     end else if (start_valid) begin
       if (fail) begin
-        state_next = '0;
+        state_next = again;
       end else begin
-        state_next.mode = (state.mode == HUNT && term == start) ? PRESYNC : SYNC;
-        state_next.remaining = words[term];
-        state_next.step_up = carry[term] == 2'd2;
-        state_next.step_down = carry[term] == 2'd0;
-        state_next.position = header[term].next;
-        delivered = state_next.mode == SYNC && words[term] != '0;
-        state_next.open = delivered;
-        state_next.fresh = delivered && term == 4'd15;
+        state_next = normal;
+        lead = lead_at[term];
       end
+      delivered = state_next.open;
     end else if (state.mode != HUNT) begin
-      if (state.step_up) begin
-        state_next.step_up = 1'b0;
-      end else if (!state.step_down) begin
-        state_next.step_down = 1'b1;
-      end else begin
-        state_next.remaining = state.remaining - 12'd1;
-      end
-      state_next.open = state.open && !(skip_one && state.position <= 4'd3);
-      state_next.fresh = 1'b0;
+      state_next = countdown;
+      lead = leading(countdown.position, countdown.remaining, countdown.step_up, countdown.step_down);
     end
 
     // marks
@@ -331,9 +517,9 @@ module gfp_delineator #(
     first = '0;
     if (state.fresh) begin
       sop = 1'b1;
-    end else if (start_valid && delivered && term != 4'd15) begin
+    end else if (start_valid && delivered && chain_end != 4'd15) begin
       sop = 1'b1;
-      first = term + 4'd1;
+      first = chain_end + 4'd1;
     end
     eop = 1'b0;
     last = '0;
@@ -354,41 +540,32 @@ module gfp_delineator #(
              && (state.mode == SYNC
               || (state.mode == PRESYNC && stage1_ok[start])
               || (state.mode == HUNT && stage1_ok[header[start].next]));
+    hec_error_again = start_valid && fail && picked.counted;
 
     // header bytes: the good headers of the chain, and the leading bytes of
     // a header that ends in the next word
-    header_ends = '0;
-    for (int k = 0; k < 16; k++) begin
-      if (start_valid && start == 4'(k) && stage1_ok[k]) begin
-        header_ends[k] = 1'b1;
-        for (int j = k + 4; j < 16; j++) begin
-          header_ends[j] = stage1_chain[chain_bit(k, j)];
-        end
-      end
+    header_bytes = '0;
+    if (start_valid && stage1_ok[start]) begin
+      header_bytes = start_bytes;
     end
-    for (int j = 0; j < 16; j++) begin
-      header_bytes[j] = 1'b0;
-      for (int k = j; k < 16 && k <= j + 3; k++) begin
-        if (header_ends[k]) begin
-          header_bytes[j] = 1'b1;
-        end
-      end
-    end
-    if (state_next.mode != HUNT && state_next.position <= 4'd2
-        && ((state_next.remaining == 12'd0 && !state_next.step_up && !state_next.step_down)
-         || (state_next.remaining == 12'd1 && state_next.step_down))) begin
-      for (int j = 13; j < 16; j++) begin
-        if (state_next.position <= 4'(j - 13)) begin
-          header_bytes[j] = 1'b1;
-        end
-      end
-    end
+    header_bytes[15:13] = header_bytes[15:13] | lead;
 
     // the descrambler takes payload area bytes only, and in hunt none before
-    // the header that starts presync
-    acquire = state.mode == HUNT && start_valid && !fail && !restart;
+    // the header that starts presync. After a resumed hunt it still takes
+    // the bytes of the packet that ended before the bad header, but its
+    // history counts only those past the header found.
+    acquire = start_valid && !restart && (fail ? found : state.mode == HUNT);
     for (int j = 0; j < 16; j++) begin
       keep[j] = !header_bytes[j] && (state.mode != HUNT || (acquire && 4'(j) > start));
+    end
+    keep_again = resume_keep[again_head];
+    keep_again[15:13] = keep_again[15:13] & ~lead_at[again_end];
+    history_again = resume_history[again_head];
+    history_again[15:13] = history_again[15:13] & ~lead_at[again_end];
+    keep_history = keep;
+    if (start_valid && fail && !restart && found) begin
+      keep = keep_again;
+      keep_history = history_again;
     end
   end
 
@@ -407,7 +584,9 @@ module gfp_delineator #(
   logic [3:0]   stage2_last;
   logic         stage2_error;
   logic         stage2_hec_error;
+  logic         stage2_hec_double;
   logic [15:0]  stage2_keep;
+  logic [15:0]  stage2_keep_history;
   logic         stage2_acquire;
   logic [127:0] stage2_data;
   logic         stage2_clk;
@@ -422,6 +601,7 @@ module gfp_delineator #(
   always_ff @(posedge stage2_clk) begin
     stage2_data <= stage1_window[127:0];
     stage2_keep <= keep;
+    stage2_keep_history <= keep_history;
     stage2_acquire <= acquire;
     stage2_first <= first;
     stage2_last <= last;
@@ -440,6 +620,7 @@ module gfp_delineator #(
       stage2_eop <= 1'b0;
       stage2_error <= 1'b0;
       stage2_hec_error <= 1'b0;
+      stage2_hec_double <= 1'b0;
     end else begin
       stage2_valid <= stage1_valid;
       stage2_context <= stage1_context;
@@ -451,13 +632,15 @@ module gfp_delineator #(
       stage2_sop <= sop && active;
       stage2_eop <= eop && (active || close);
       stage2_error <= close;
-      stage2_hec_error <= hec_error && active && stage1_valid && !stage1_dead && !stage1_cbr;
+      stage2_hec_error <= (hec_error || hec_error_again) && active && stage1_valid && !stage1_dead && !stage1_cbr;
+      stage2_hec_double <= hec_error && hec_error_again && active && stage1_valid && !stage1_dead && !stage1_cbr;
     end
   end
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
       hec_error_event[c] = stage2_hec_error && stage2_context == 5'(c);
+      hec_error_double[c] = stage2_hec_double && stage2_context == 5'(c);
     end
   end
 
@@ -472,6 +655,7 @@ module gfp_delineator #(
   logic        descramble_next;
   logic [4:0]  pack_kept;
   logic [2:0]  pack_ahead;
+  logic [2:0]  pack_history;
   logic [7:0]  packed_byte  [16];
   logic [47:0] packed_take;
   logic [3:0]  packed_shift [16];
@@ -487,6 +671,7 @@ module gfp_delineator #(
     logic [4:0]  above [16];
     logic [4:0]  count [16];
     logic [4:0]  ahead;
+    logic [4:0]  counted;
     logic [15:0] first_mask;
 
     descramble_next = stage2_payload && !stage2_cbr;
@@ -537,12 +722,14 @@ module gfp_delineator #(
     packed_shift = move_shift;
     packed_valid = move_valid;
 
-    // descrambled bytes ahead of the packet start, up to 6
+    // history bytes ahead of the packet start and in all, up to 6
     for (int j = 0; j < 16; j++) begin
       first_mask[j] = 4'(j) < stage2_first;
     end
-    ahead = 5'($countones(stage2_keep & first_mask));
+    ahead = 5'($countones(stage2_keep_history & first_mask));
     pack_ahead = ahead > 5'd6 ? 3'd6 : ahead[2:0];
+    counted = 5'($countones(stage2_keep_history));
+    pack_history = counted > 5'd6 ? 3'd6 : counted[2:0];
   end
 
   logic         stage3_valid;
@@ -560,6 +747,7 @@ module gfp_delineator #(
   logic         stage3_error;
   logic [4:0]   stage3_kept;
   logic [2:0]   stage3_ahead;
+  logic [2:0]   stage3_history;
   // packed, as stage1_term
   logic [15:0][7:0] stage3_byte;
   logic [47:0]  stage3_take;
@@ -583,6 +771,7 @@ module gfp_delineator #(
     stage3_packed <= packed_valid;
     stage3_kept <= pack_kept;
     stage3_ahead <= pack_ahead;
+    stage3_history <= pack_history;
     stage3_first <= stage2_first;
     stage3_last <= stage2_last;
   end
@@ -743,7 +932,7 @@ module gfp_delineator #(
       out_client = stage3_client && !history.skip;
     end
 
-    total = 5'(seen) + stage3_kept;
+    total = stage3_acquire ? 5'(stage3_history) : 5'(seen) + stage3_kept;
     history_next.scrambler = {stream[16][2:0], stream[17], stream[18], stream[19], stream[20], stream[21]};
     history_next.history = total > 5'd6 ? 3'd6 : total[2:0];
     if (stage3_sop && !whole) begin

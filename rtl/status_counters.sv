@@ -7,6 +7,7 @@ module status_counters #(
   input  logic [CONTEXTS-1:0]    packet_event,
   input  logic [CONTEXTS-1:0]    jc_error_event,
   input  logic [CONTEXTS-1:0]    hec_error_event,
+  input  logic [CONTEXTS-1:0]    hec_error_double,
   input  logic [CONTEXTS-1:0]    drop_event,
   input  logic                   lane_loss_event,
   input  logic                   frame_event,
@@ -25,11 +26,15 @@ module status_counters #(
   localparam int COUNTERS = 4 * CONTEXTS + 4;
 
   logic [COUNTERS-1:0]    events;
+  logic [COUNTERS-1:0]    doubles;
   logic [COUNTERS*32-1:0] counts;
 
   // counter order: per-context groups, then the global counters
   assign events = {deskew_error_event, omfi_error_event, frame_event, lane_loss_event,
                    drop_event, hec_error_event, jc_error_event, packet_event};
+
+  // two failed core headers can fall in one word of a context
+  assign doubles = COUNTERS'(hec_error_double) << (2 * CONTEXTS);
 
   assign packet_count       = counts[0*CONTEXTS*32 +: CONTEXTS*32];
   assign jc_error_count     = counts[1*CONTEXTS*32 +: CONTEXTS*32];
@@ -57,7 +62,7 @@ module status_counters #(
       if (reset) begin
         count <= '0;
       end else begin
-        count <= count + 32'd1;
+        count <= count + (doubles[i] ? 32'd2 : 32'd1);
       end
     end
 

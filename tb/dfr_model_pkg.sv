@@ -101,6 +101,25 @@ package dfr_model_pkg;
 
   // gfp-f transmit side
 
+  localparam int GFP_SYNC    = 0;
+  localparam int GFP_HUNT    = 1;
+  localparam int GFP_PRESYNC = 2;
+
+  function automatic bit header_good(byte unsigned b0, byte unsigned b1, byte unsigned b2, byte unsigned b3);
+    shortint unsigned pli = {b0 ^ 8'hB6, b1 ^ 8'hAB};
+    shortint unsigned chec = {b2 ^ 8'h31, b3 ^ 8'hE0};
+    return crc16_hec(pli) == chec;
+  endfunction
+
+  // a frame placed by a run, with its core header made bad (a PLI bit
+  // inverted) or with stray bytes after its payload
+  class gfp_plan;
+    longint at;
+    int pli;
+    bit bad;
+    int extra;
+  endclass
+
   class gfp_packet;
     longint pos;
     int length;
@@ -121,6 +140,7 @@ package dfr_model_pkg;
     longint idle_from = -1;
     longint idle_to = -1;
     longint hec_error_at[$];
+    gfp_plan plans[$];
 
     longint position;
     int header_index = 4;
@@ -135,16 +155,51 @@ package dfr_model_pkg;
     gfp_packet packets[$];
     int headers_errored = 0;
     int packets_made = 0;
+    int extra_length = 0;
+
+    // the receiver's delineation as it follows this stream
+    int receiver = GFP_SYNC;
+    longint hunt_from = 0;
+    byte unsigned hunt_bytes[$];
+    int history_bytes = 6;
+    int hec_counted = 0;
+    int false_headers = 0;
 
     function new(int ctx_number, int unsigned seed);
       ctx = ctx_number;
       random = new(seed);
     endfunction
 
+    // Places a frame at byte at and returns the byte after it. The gap
+    // before it is filled by one frame, begun once a random frame could pass
+    // at.
+    function longint plan(longint at, int pli, bit bad = 0, int extra = 0);
+      gfp_plan frame = new;
+      frame.at = at;
+      frame.pli = pli;
+      frame.bad = bad;
+      frame.extra = extra;
+      plans.push_back(frame);
+      return at + 4 + longint'(pli) + longint'(extra);
+    endfunction
+
     function void start_frame();
       int pli;
+      int longest = fixed_pli > pli_max ? fixed_pli : pli_max;
+      bit bad = 0;
+      bit deliver;
       shortint unsigned chec;
-      if (position >= idle_from && position < idle_to) pli = 0;
+      extra_length = 0;
+      if (plans.size() > 0 && plans[0].at == position) begin
+        gfp_plan frame = plans.pop_front();
+        pli = frame.pli;
+        bad = frame.bad;
+        extra_length = frame.extra;
+      end else if (plans.size() > 0 && plans[0].at - position <= longint'(longest) + 8) begin
+        if (plans[0].at - position < 4)
+          $fatal(1, "context %0d: planned frame at %0d overlaps the frame at %0d", ctx, plans[0].at, position);
+        pli = int'(plans[0].at - position) - 4;
+      end else if (position >= idle_from && position < idle_to) pli = 0;
       else if (fixed_pli != 0) pli = fixed_pli;
       else if (random.below(100) < idle_percent) pli = 0;
       else if (random.below(100) < tiny_percent) pli = random.range(4, 15);
@@ -154,16 +209,17 @@ package dfr_model_pkg;
       header[1] = byte'(pli) ^ 8'hAB;
       header[2] = byte'(chec >> 8) ^ 8'h31;
       header[3] = byte'(chec) ^ 8'hE0;
-      frame_errored = 0;
+      if (bad) header[1] ^= 8'h10;
       if (hec_error_at.size() > 0 && position >= hec_error_at[0]) begin
         void'(hec_error_at.pop_front());
         header[3] ^= 8'h01;
-        frame_errored = 1;
-        headers_errored++;
-        skip_window = 4;
+        bad = 1;
       end
+      frame_errored = bad;
+      if (bad) headers_errored++;
+      deliver = follow_header(pli, bad);
       frame_id++;
-      if (pli >= 16 && !frame_errored) begin
+      if (pli >= 16 && deliver) begin
         gfp_packet packet = new;
         packet.pos = position + 4;
         packet.length = pli;
@@ -180,18 +236,74 @@ package dfr_model_pkg;
       header_index = 0;
     endfunction
 
+    // Hunt, presync and sync (DELTA = 1) at the header that starts at
+    // position, and whether its frame can be delivered. A failed header
+    // resumes the hunt at the next byte, and in hunt every position since
+    // then is checked. A chance match there would start a presync that this
+    // model does not follow, so the next four frames may then be lost.
+    function bit follow_header(int pli, bit bad);
+      bit deliver;
+      if (receiver == GFP_HUNT) begin
+        bit matched = 0;
+        for (int i = 0; i < 3; i++) hunt_bytes.push_back(header[i]);
+        for (int q = 0; q + 3 < hunt_bytes.size(); q++)
+          if (header_good(hunt_bytes[q], hunt_bytes[q + 1], hunt_bytes[q + 2], hunt_bytes[q + 3])) matched = 1;
+        hunt_bytes.delete();
+        if (matched) begin
+          false_headers++;
+          receiver = GFP_SYNC;
+          history_bytes = 6;
+          skip_window = 4;
+        end
+      end
+      if (bad) begin
+        header_failed(position + 1);
+        return 0;
+      end
+      if (receiver == GFP_HUNT) begin
+        receiver = GFP_PRESYNC;
+        history_bytes = pli > 6 ? 6 : pli;
+        return 0;
+      end
+
+      // the descrambler needs 43 bits of payload area since presync
+      receiver = GFP_SYNC;
+      deliver = 8 * history_bytes >= 43;
+      history_bytes = history_bytes + pli > 6 ? 6 : history_bytes + pli;
+      return deliver;
+    endfunction
+
+    function void header_failed(longint resume);
+      if (receiver == GFP_SYNC) hec_counted++;
+      receiver = GFP_HUNT;
+      hunt_from = resume;
+    endfunction
+
+    // Stray bytes stand where the receiver expects the next core header. The
+    // hunt checks from the first of them, since the header that they start
+    // holds bytes of the true one.
+    function byte unsigned stray_byte();
+      byte unsigned value = mix(ctx + 1, frame_id, 32'h10000 + payload_index - payload_length);
+      if (payload_index == payload_length && receiver != GFP_HUNT) header_failed(position);
+      payload_index++;
+      return value;
+    endfunction
+
     function byte unsigned next();
       byte unsigned value;
-      if (header_index >= 4 && payload_index >= payload_length) start_frame();
+      if (header_index >= 4 && payload_index >= payload_length + extra_length) start_frame();
       if (header_index < 4) begin
         value = header[header_index];
         header_index++;
+      end else if (payload_index >= payload_length) begin
+        value = stray_byte();
       end else begin
         byte unsigned clear = mix(ctx + 1, frame_id, payload_index);
         value = clear ^ byte'(history >> 35);
         history = (history << 8) | longint'(value);
         payload_index++;
       end
+      if (receiver == GFP_HUNT && position >= hunt_from) hunt_bytes.push_back(value);
       position++;
       return value;
     endfunction
@@ -677,6 +789,8 @@ package dfr_model_pkg;
     bit retyped = 0;
     bit flushed = 0;
     int retyped_words = 0;
+    longint delivered_pos[$];
+    int delivered_length[$];
     string last_failure = "";
 
     function new(int ctx_number);
@@ -794,37 +908,45 @@ package dfr_model_pkg;
       bit was_open = open;
       last_word = w;
       if (eop) begin
-        void'(trib.gfp.packets.pop_front());
+        gfp_packet packet = trib.gfp.packets.pop_front();
+        delivered_pos.push_back(packet.pos);
+        delivered_length.push_back(packet.length);
         packets++;
       end
       open = was_open ? (eop ? sop : 1'b1) : (sop && !eop);
     endfunction
 
+    // A lost packet is reported once, and the scoreboard then follows the
+    // packet found so that later losses are reported too.
     function bit try_lock(logic [127:0] data, int first, bit eop, int last);
       int limit = trib.gfp.packets.size();
       for (int p = 0; p < limit; p++) begin
         gfp_packet packet = trib.gfp.packets[p];
         bit esop, eeop;
         int efirst, elast;
+        int lost = 0;
         longint w = packet.pos / 16;
         if (packet.pos < lock_min_pos || packet.pos % 16 != longint'(first)) continue;
         void'(expected_marks(w, p, esop, efirst, eeop, elast));
         if (eeop != eop || (eop && elast != last)) continue;
         if (!compare(data, w, p, 0)) continue;
         for (int q = 0; q < p; q++) begin
-          if (!disrupt && !tolerant && !trib.gfp.packets[0].may_skip && locked) begin
-            last_failure = $sformatf("packet %0d of context %0d lost", trib.gfp.packets[0].id, ctx);
-            return 0;
+          gfp_packet missing = trib.gfp.packets.pop_front();
+          if (!disrupt && !tolerant && !missing.may_skip && locked) begin
+            if (lost == 0)
+              last_failure = $sformatf("packet %0d of context %0d lost (%0d bytes from byte %0d, egress_first %0d on word %0d)",
+                                       missing.id, ctx, missing.length, missing.pos, missing.pos % 16, missing.pos / 16);
+            lost++;
           end
-          void'(trib.gfp.packets.pop_front());
           skipped++;
         end
+        if (lost > 1) last_failure = $sformatf("%s and %0d more before packet %0d", last_failure, lost - 1, packet.id);
         locked = 1;
         locks++;
         open = 0;
         if (!tolerant) disrupt = 0;
         advance(w, eop, 1);
-        return 1;
+        return lost == 0;
       end
       last_failure = "gfp word starts no expected packet";
       return 0;

@@ -44,7 +44,7 @@
     "data": [],
     "seconds": 20,
     "timescale": "1ns/1ps",
-    "defines": ["DFR10", "DFR_SCAN_CHAINS=44"],
+    "defines": ["DFR10", "DFR_SCAN_CHAINS=45"],
     "plusargs": [
       "+test=workload",
       "+test=lanes",

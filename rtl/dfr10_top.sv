@@ -1,5 +1,5 @@
 module dfr10_top #(
-  parameter int SCAN_CHAINS = 44
+  parameter int SCAN_CHAINS = 45
 ) (
   // clocks and resets (south)
   input  logic          clk,

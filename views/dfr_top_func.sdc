@@ -5,8 +5,8 @@
 # -min the latest at FF. Setup at SS and hold at FF are timed as the working
 # constraints time them. At the other corner each bound is off by the
 # difference in clock arrival between the corners.
-# clk at u_slot_labeller.active_assigned[75]$_SDFF_PP0_/CLK: 262.1 to 307.1 ps at SS, 159.2 to 184.6 ps at FF
-# pclk at u_apb_bridge.write_data_hold[1]$_DFF_P_/CLK: 81.4 to 99.1 ps at SS, 45.6 to 54.3 ps at FF
+# clk at u_egress_packer.g_entry[12].entry[132]$_DFF_P_/CLK: 298.2 to 347.4 ps at SS, 177.7 to 205.3 ps at FF
+# pclk at u_apb_bridge.apb_prdata[30]$_DFF_P_/CLK: 109.2 to 134.1 ps at SS, 61.7 to 74.0 ps at FF
 
 set_units -time ps -capacitance fF
 
@@ -199,28 +199,28 @@ set_false_path -hold -from [get_clocks {clk}] -to [get_cells {u_apb_bridge.ackno
     u_apb_bridge.write_hold$_DFF_P_ u_apb_bridge.write_in$_DFF_P_}]
 
 # lanes from the gearbox, west
-set_input_delay -clock [get_clocks {clk}] -max 707.1 [get_ports {lane_data[*] lane_valid[*]}]
-set_input_delay -clock [get_clocks {clk}] -min 159.2 [get_ports {lane_data[*] lane_valid[*]}]
+set_input_delay -clock [get_clocks {clk}] -max 747.4 [get_ports {lane_data[*] lane_valid[*]}]
+set_input_delay -clock [get_clocks {clk}] -min 177.7 [get_ports {lane_data[*] lane_valid[*]}]
 
 # fec decoder, north
-set_input_delay -clock [get_clocks {clk}] -max 957.1 [get_ports {fec_rx_data[*] fec_rx_sof fec_rx_valid}]
-set_input_delay -clock [get_clocks {clk}] -min 159.2 [get_ports {fec_rx_data[*] fec_rx_sof fec_rx_valid}]
-set_output_delay -clock [get_clocks {clk}] -max 387.9 [get_ports {fec_tx_data[*] fec_tx_sof fec_tx_valid}]
-set_output_delay -clock [get_clocks {clk}] -min -184.6 [get_ports {fec_tx_data[*] fec_tx_sof fec_tx_valid}]
+set_input_delay -clock [get_clocks {clk}] -max 997.4 [get_ports {fec_rx_data[*] fec_rx_sof fec_rx_valid}]
+set_input_delay -clock [get_clocks {clk}] -min 177.7 [get_ports {fec_rx_data[*] fec_rx_sof fec_rx_valid}]
+set_output_delay -clock [get_clocks {clk}] -max 351.8 [get_ports {fec_tx_data[*] fec_tx_sof fec_tx_valid}]
+set_output_delay -clock [get_clocks {clk}] -min -205.3 [get_ports {fec_tx_data[*] fec_tx_sof fec_tx_valid}]
 
 # egress to the packet processor, east
-set_input_delay -clock [get_clocks {clk}] -max 857.1 [get_ports {egress_ready}]
-set_input_delay -clock [get_clocks {clk}] -min 159.2 [get_ports {egress_ready}]
-set_output_delay -clock [get_clocks {clk}] -max 287.9 [get_ports {egress_cbr egress_context[*] egress_data[*] egress_eop egress_error egress_first[*] \
+set_input_delay -clock [get_clocks {clk}] -max 897.4 [get_ports {egress_ready}]
+set_input_delay -clock [get_clocks {clk}] -min 177.7 [get_ports {egress_ready}]
+set_output_delay -clock [get_clocks {clk}] -max 251.8 [get_ports {egress_cbr egress_context[*] egress_data[*] egress_eop egress_error egress_first[*] \
     egress_last[*] egress_sop egress_valid}]
-set_output_delay -clock [get_clocks {clk}] -min -184.6 [get_ports {egress_cbr egress_context[*] egress_data[*] egress_eop egress_error egress_first[*] \
+set_output_delay -clock [get_clocks {clk}] -min -205.3 [get_ports {egress_cbr egress_context[*] egress_data[*] egress_eop egress_error egress_first[*] \
     egress_last[*] egress_sop egress_valid}]
 
 # apb, south
-set_input_delay -clock [get_clocks {pclk}] -max 4099.1 [get_ports {apb_paddr[*] apb_penable apb_psel apb_pwdata[*] apb_pwrite}]
-set_input_delay -clock [get_clocks {pclk}] -min 45.6 [get_ports {apb_paddr[*] apb_penable apb_psel apb_pwdata[*] apb_pwrite}]
-set_output_delay -clock [get_clocks {pclk}] -max 3918.6 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set_output_delay -clock [get_clocks {pclk}] -min -54.3 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay -clock [get_clocks {pclk}] -max 4134.1 [get_ports {apb_paddr[*] apb_penable apb_psel apb_pwdata[*] apb_pwrite}]
+set_input_delay -clock [get_clocks {pclk}] -min 61.7 [get_ports {apb_paddr[*] apb_penable apb_psel apb_pwdata[*] apb_pwrite}]
+set_output_delay -clock [get_clocks {pclk}] -max 3890.8 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay -clock [get_clocks {pclk}] -min -74.0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # scan ports, south
 # with scan_en low the chains carry no test data, so the scan ports are

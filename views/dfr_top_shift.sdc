@@ -5,8 +5,8 @@
 # -min the latest at FF. Setup at SS and hold at FF are timed as the working
 # constraints time them. At the other corner each bound is off by the
 # difference in clock arrival between the corners.
-# pclk at u_apb_bridge.write_data_hold[1]$_DFF_P_/CLK: 81.4 to 99.1 ps at SS, 45.6 to 54.3 ps at FF
-# clk at u_slot_labeller.active_assigned[75]$_SDFF_PP0_/CLK: 262.1 to 307.1 ps at SS, 159.2 to 184.6 ps at FF
+# pclk at u_apb_bridge.apb_prdata[30]$_DFF_P_/CLK: 109.2 to 134.1 ps at SS, 61.7 to 74.0 ps at FF
+# clk at u_egress_packer.g_entry[12].entry[132]$_DFF_P_/CLK: 298.2 to 347.4 ps at SS, 177.7 to 205.3 ps at FF
 
 set_units -time ps -capacitance fF
 
@@ -200,29 +200,29 @@ set_false_path -hold -from [get_clocks {clk}] -to [get_cells {u_apb_bridge.ackno
 # scan ports, south
 # each chain's ends are timed against its own shift clock with the tester's
 # budget, hold included.
-set_input_delay -clock [get_clocks {pclk}] -max 3099.1 [get_ports {scan_in[40]}]
-set_input_delay -clock [get_clocks {pclk}] -min 45.6 [get_ports {scan_in[40]}]
-set_input_delay -clock [get_clocks {clk}] -max 3307.1 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] \
+set_input_delay -clock [get_clocks {pclk}] -max 3134.1 [get_ports {scan_in[40]}]
+set_input_delay -clock [get_clocks {pclk}] -min 61.7 [get_ports {scan_in[40]}]
+set_input_delay -clock [get_clocks {clk}] -max 3347.4 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] \
     scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] \
     scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] \
     scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] \
     scan_in[29] scan_in[30] scan_in[31] scan_in[32] scan_in[33] scan_in[34] scan_in[35] \
     scan_in[36] scan_in[37] scan_in[38] scan_in[39]}]
-set_input_delay -clock [get_clocks {clk}] -min 159.2 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] \
+set_input_delay -clock [get_clocks {clk}] -min 177.7 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] \
     scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] \
     scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] \
     scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] \
     scan_in[29] scan_in[30] scan_in[31] scan_in[32] scan_in[33] scan_in[34] scan_in[35] \
     scan_in[36] scan_in[37] scan_in[38] scan_in[39]}]
-set_output_delay -clock [get_clocks {pclk}] -max 2918.6 [get_ports {scan_out[40]}]
-set_output_delay -clock [get_clocks {pclk}] -min -54.3 [get_ports {scan_out[40]}]
-set_output_delay -clock [get_clocks {clk}] -max 2737.9 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] \
+set_output_delay -clock [get_clocks {pclk}] -max 2890.8 [get_ports {scan_out[40]}]
+set_output_delay -clock [get_clocks {pclk}] -min -74.0 [get_ports {scan_out[40]}]
+set_output_delay -clock [get_clocks {clk}] -max 2701.8 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] \
     scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] \
     scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] \
     scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] \
     scan_out[28] scan_out[29] scan_out[30] scan_out[31] scan_out[32] scan_out[33] scan_out[34] \
     scan_out[35] scan_out[36] scan_out[37] scan_out[38] scan_out[39]}]
-set_output_delay -clock [get_clocks {clk}] -min -184.6 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] \
+set_output_delay -clock [get_clocks {clk}] -min -205.3 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] \
     scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] \
     scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] \
     scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] \

@@ -53,7 +53,6 @@
       "+test=ring_order",
       "+test=resize",
       "+test=gfp_hunt",
-      "+test=gfp_resume",
       "+test=short_frames",
       "+test=backpressure",
       "+test=core_reset",

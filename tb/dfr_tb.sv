@@ -1513,6 +1513,97 @@ module dfr_tb;
     summary();
   endtask
 
+  // Resume cases: each places a failed core header where the rest of its
+  // word, or the next word, holds the true next header. The hunt must resume
+  // from the byte after the failure, so the frame after the presync frame (57
+  // bytes of payload, enough for the descrambler) is the first delivered, a
+  // packet of 186 bytes. Words are counted in the GFP stream from column 17
+  // of row 1 of LO frame 0, and case a is word 659 of an LO frame.
+  string resume_names[5];
+  longint resume_word[5];
+  longint resume_bad_at[5];
+  longint resume_first_at[5];
+
+  task automatic plan_resume_cases(tributary t, int lo_frame);
+    longint at;
+
+    // a: bad idle header at byte 0, good header at byte 4
+    resume_names[0] = "bad idle header at byte 0, good header at byte 4";
+    resume_word[0] = lo_frame * 952 + 659;
+    resume_bad_at[0] = 16 * resume_word[0];
+    at = t.gfp.plan(resume_bad_at[0], 0, 1);
+    at = t.gfp.plan(at, 57);
+    resume_first_at[0] = at + 4;
+    at = t.gfp.plan(at, 186);
+    void'(t.gfp.plan(at, 143));
+
+    // b: bad idle header at byte 13, good header at byte 1 of the next word
+    resume_names[1] = "bad idle header at byte 13, good header in the next word";
+    resume_word[1] = resume_word[0] + 500;
+    resume_bad_at[1] = 16 * resume_word[1] + 13;
+    at = t.gfp.plan(resume_bad_at[1], 0, 1);
+    at = t.gfp.plan(at, 57);
+    resume_first_at[1] = at + 4;
+    void'(t.gfp.plan(at, 186));
+
+    // c: hunt after a failure in sync, then the same failure in presync
+    resume_names[2] = "bad idle header at byte 12, then one at byte 13 in presync, good header in the next word";
+    resume_word[2] = resume_word[1] + 500;
+    resume_bad_at[2] = 16 * resume_word[2] + 12;
+    at = t.gfp.plan(resume_bad_at[2], 0, 1);
+    at = t.gfp.plan(at, 57);
+    at = t.gfp.plan(at, 0, 1);
+    at = t.gfp.plan(at, 57);
+    resume_first_at[2] = at + 4;
+    void'(t.gfp.plan(at, 186));
+
+    // d: a stray byte where the header is expected, the true header one byte later
+    resume_names[3] = "stray byte at byte 5, good header at byte 6";
+    resume_word[3] = resume_word[2] + 500;
+    resume_bad_at[3] = 16 * resume_word[3] + 5;
+    at = t.gfp.plan(resume_bad_at[3] - 104, 100, 0, 1);
+    at = t.gfp.plan(at, 57);
+    resume_first_at[3] = at + 4;
+    void'(t.gfp.plan(at, 186));
+
+    // e: the resumed chain fails again in the same word
+    resume_names[4] = "bad idle headers at bytes 0 and 8, good headers at bytes 4 and 12";
+    resume_word[4] = resume_word[3] + 500;
+    resume_bad_at[4] = 16 * resume_word[4];
+    at = t.gfp.plan(resume_bad_at[4], 0, 1);
+    at = t.gfp.plan(at, 0);
+    at = t.gfp.plan(at, 0, 1);
+    at = t.gfp.plan(at, 57);
+    resume_first_at[4] = at + 4;
+    void'(t.gfp.plan(at, 186));
+  endtask
+
+  // hec_before: HEC_ERROR_COUNT of context 0 before case a
+  task automatic check_resume_cases(int hec_before);
+    for (int k = 0; k < 5; k++) begin
+      string label = $sformatf("case %c (%s, word %0d)", 8'h61 + k, resume_names[k], resume_word[k]);
+      longint after = -1;
+      int length = 0;
+
+      // the first packet delivered past the failed header
+      while (checkers[0].delivered_pos.size() == 0 || checkers[0].delivered_pos[$] < resume_first_at[k]) idle(20);
+      foreach (checkers[0].delivered_pos[i]) begin
+        if (after < 0 && checkers[0].delivered_pos[i] > resume_bad_at[k]) begin
+          after = checkers[0].delivered_pos[i];
+          length = checkers[0].delivered_length[i];
+        end
+      end
+      check(after == resume_first_at[k] && length == 186,
+            $sformatf("%s: first packet after the failed header has %0d bytes from egress_first %0d on word %0d, expected 186 bytes from egress_first %0d on word %0d",
+                      label, length, after % 16, after / 16, resume_first_at[k] % 16, resume_first_at[k] / 16));
+      expect_register('h600, hec_before + k + 1, $sformatf("HEC_ERROR_COUNT after %s", label));
+      if (after == resume_first_at[k])
+        note($sformatf("%s: packet of %0d bytes from egress_first %0d on word %0d", label, length, after % 16, after / 16));
+    end
+  endtask
+
+  // hunt from two errored headers and through idle frames, then the resume
+  // cases from LO frame 12 on
   task automatic test_gfp_hunt();
     int slots[$];
     tributary t;
@@ -1532,7 +1623,8 @@ module dfr_tb;
     t.gfp.hec_error_at.push_back(base + 30_000);
     t.gfp.idle_from = base + 45_000;
     t.gfp.idle_to = base + 90_000;
-    expect_hec[0] = 2;
+    plan_resume_cases(t, 12);
+    expect_hec[0] = 7;
     bring_up(frame);
     wait_locked(next_boundary(frame) + 6);
     while (t.gfp.position < base + 60_000) idle(100);
@@ -1543,114 +1635,14 @@ module dfr_tb;
     while (t.gfp.position < base + 125_000) idle(100);
     wait_frame(current_frame() + 1);
     check_context_status(0, 1);
-    stop_and_drain();
-    final_checks();
-    check(t.gfp.headers_errored == 2, "errored headers not sent");
-    summary();
-  endtask
-
-  // Each case places a failed core header where the rest of its word, or
-  // the next word, holds the true next header. The hunt must resume from
-  // the byte after the failure, so the frame after the presync frame (57
-  // bytes of payload, enough for the descrambler) is the first delivered, a
-  // packet of 186 bytes. Words are counted in the GFP stream from column 17
-  // of row 1 of LO frame 0, and case a is the same word of LO frame 3 as
-  // word 659 of frame 0.
-  task automatic test_gfp_resume();
-    int slots[$];
-    tributary t;
-    int frame;
-    string names[5];
-    longint word[5];
-    longint bad_at[5];
-    longint first_at[5];
-    longint at;
-    watchdog_limit = 20_000;
-    pclk_ns = PCLK_FAST_NS;
-    common_start_direct(0);
-    for (int s = 1; s <= 80; s++) slots.push_back(s);
-    t = add_context(0, 0, 15100, slots, "ODUflex GFP on 80 slots");
-
-    // a: bad idle header at byte 0, good header at byte 4
-    names[0] = "bad idle header at byte 0, good header at byte 4";
-    word[0] = 3 * 952 + 659;
-    bad_at[0] = 16 * word[0];
-    at = t.gfp.plan(bad_at[0], 0, 1);
-    at = t.gfp.plan(at, 57);
-    first_at[0] = at + 4;
-    at = t.gfp.plan(at, 186);
-    void'(t.gfp.plan(at, 143));
-
-    // b: bad idle header at byte 13, good header at byte 1 of the next word
-    names[1] = "bad idle header at byte 13, good header in the next word";
-    word[1] = word[0] + 500;
-    bad_at[1] = 16 * word[1] + 13;
-    at = t.gfp.plan(bad_at[1], 0, 1);
-    at = t.gfp.plan(at, 57);
-    first_at[1] = at + 4;
-    void'(t.gfp.plan(at, 186));
-
-    // c: hunt after a failure in sync, then the same failure in presync
-    names[2] = "bad idle header at byte 12, then one at byte 13 in presync, good header in the next word";
-    word[2] = word[1] + 500;
-    bad_at[2] = 16 * word[2] + 12;
-    at = t.gfp.plan(bad_at[2], 0, 1);
-    at = t.gfp.plan(at, 57);
-    at = t.gfp.plan(at, 0, 1);
-    at = t.gfp.plan(at, 57);
-    first_at[2] = at + 4;
-    void'(t.gfp.plan(at, 186));
-
-    // d: a stray byte where the header is expected, the true header one byte later
-    names[3] = "stray byte at byte 5, good header at byte 6";
-    word[3] = word[2] + 500;
-    bad_at[3] = 16 * word[3] + 5;
-    at = t.gfp.plan(bad_at[3] - 104, 100, 0, 1);
-    at = t.gfp.plan(at, 57);
-    first_at[3] = at + 4;
-    void'(t.gfp.plan(at, 186));
-
-    // e: the resumed chain fails again in the same word
-    names[4] = "bad idle headers at bytes 0 and 8, good headers at bytes 4 and 12";
-    word[4] = word[3] + 500;
-    bad_at[4] = 16 * word[4];
-    at = t.gfp.plan(bad_at[4], 0, 1);
-    at = t.gfp.plan(at, 0);
-    at = t.gfp.plan(at, 0, 1);
-    at = t.gfp.plan(at, 57);
-    first_at[4] = at + 4;
-    void'(t.gfp.plan(at, 186));
-    expect_hec[0] = 5;
-
-    bring_up(frame);
-    wait_locked(next_boundary(frame) + 4);
-    for (int k = 0; k < 5; k++) begin
-      string label = $sformatf("case %c (%s, word %0d)", 8'h61 + k, names[k], word[k]);
-      longint after = -1;
-      int length = 0;
-
-      // the first packet delivered past the failed header
-      while (checkers[0].delivered_pos.size() == 0 || checkers[0].delivered_pos[$] < first_at[k]) idle(20);
-      foreach (checkers[0].delivered_pos[i]) begin
-        if (after < 0 && checkers[0].delivered_pos[i] > bad_at[k]) begin
-          after = checkers[0].delivered_pos[i];
-          length = checkers[0].delivered_length[i];
-        end
-      end
-      check(after == first_at[k] && length == 186,
-            $sformatf("%s: first packet after the failed header has %0d bytes from egress_first %0d on word %0d, expected 186 bytes from egress_first %0d on word %0d",
-                      label, length, after % 16, after / 16, first_at[k] % 16, first_at[k] / 16));
-      expect_register('h600, k + 1, $sformatf("HEC_ERROR_COUNT after %s", label));
-      if (after == first_at[k])
-        note($sformatf("%s: packet of %0d bytes from egress_first %0d on word %0d", label, length, after % 16, after / 16));
-    end
+    check_resume_cases(2);
     wait_frame(current_frame() + 1);
     check_context_status(0, 1);
     stop_and_drain();
     final_checks();
-    check(t.gfp.headers_errored == 6, $sformatf("%0d bad headers sent, expected 6", t.gfp.headers_errored));
+    check(t.gfp.headers_errored == 8, $sformatf("%0d bad headers sent, expected 8", t.gfp.headers_errored));
     check(t.gfp.hec_counted == expect_hec[0], $sformatf("model counts %0d cHEC errors in sync", t.gfp.hec_counted));
-    check(t.gfp.false_headers == 0, "a chance cHEC match in the hunt leaves the cases unchecked");
+    check(t.gfp.false_headers == 0, "a chance cHEC match in the hunt leaves the resume cases unchecked");
     check(t.gfp.plans.size() == 0, "planned frames not sent");
     summary();
   endtask
@@ -2613,7 +2605,6 @@ module dfr_tb;
       "ring_order": test_ring_order();
       "resize": test_resize();
       "gfp_hunt": test_gfp_hunt();
-      "gfp_resume": test_gfp_resume();
       "short_frames": test_short_frames();
       "backpressure": test_backpressure();
       "core_reset": test_core_reset();

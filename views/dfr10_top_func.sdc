@@ -5,8 +5,8 @@
 # -min the latest at FF. Setup at SS and hold at FF are timed as the working
 # constraints time them. At the other corner each bound is off by the
 # difference in clock arrival between the corners.
-# clk at u_dfr.g_lane_framer[4].u_lane_framer.missed[0]$_SDFFE_PP0P_/CLK: 290.2 to 337.8 ps at SS, 175.3 to 202.5 ps at FF
-# pclk at u_dfr.u_apb_bridge.write_data_in[0]$_DFF_P_/CLK: 133.1 to 153.6 ps at SS, 73.7 to 84.2 ps at FF
+# clk at u_dfr.g_tributary[9].u_tributary_accumulator.g_slot[0].g_byte[8].byte_kept[2]$_DFF_P_/CLK: 275.7 to 322.8 ps at SS, 164.7 to 191.2 ps at FF
+# pclk at u_dfr.u_apb_bridge.write_data_hold[3]$_DFF_P_/CLK: 97.9 to 119.0 ps at SS, 54.5 to 65.0 ps at FF
 
 set_units -time ps -capacitance fF
 
@@ -215,28 +215,28 @@ set_false_path -hold -from [get_clocks {clk}] -to [get_cells {u_dfr.u_apb_bridge
     u_dfr.u_apb_bridge.write_hold$_DFF_P_ u_dfr.u_apb_bridge.write_in$_DFF_P_}]
 
 # lanes from the gearbox, west
-set_input_delay -clock [get_clocks {clk}] -max 737.8 [get_ports {lane_data[*] lane_valid[*]}]
-set_input_delay -clock [get_clocks {clk}] -min 175.3 [get_ports {lane_data[*] lane_valid[*]}]
+set_input_delay -clock [get_clocks {clk}] -max 722.8 [get_ports {lane_data[*] lane_valid[*]}]
+set_input_delay -clock [get_clocks {clk}] -min 164.7 [get_ports {lane_data[*] lane_valid[*]}]
 
 # fec decoder, north
-set_input_delay -clock [get_clocks {clk}] -max 987.8 [get_ports {fec_rx_data[*] fec_rx_sof fec_rx_valid}]
-set_input_delay -clock [get_clocks {clk}] -min 175.3 [get_ports {fec_rx_data[*] fec_rx_sof fec_rx_valid}]
-set_output_delay -clock [get_clocks {clk}] -max 359.8 [get_ports {fec_tx_data[*] fec_tx_sof fec_tx_valid}]
-set_output_delay -clock [get_clocks {clk}] -min -202.5 [get_ports {fec_tx_data[*] fec_tx_sof fec_tx_valid}]
+set_input_delay -clock [get_clocks {clk}] -max 972.8 [get_ports {fec_rx_data[*] fec_rx_sof fec_rx_valid}]
+set_input_delay -clock [get_clocks {clk}] -min 164.7 [get_ports {fec_rx_data[*] fec_rx_sof fec_rx_valid}]
+set_output_delay -clock [get_clocks {clk}] -max 374.3 [get_ports {fec_tx_data[*] fec_tx_sof fec_tx_valid}]
+set_output_delay -clock [get_clocks {clk}] -min -191.2 [get_ports {fec_tx_data[*] fec_tx_sof fec_tx_valid}]
 
 # egress to the packet processor, east
-set_input_delay -clock [get_clocks {clk}] -max 887.8 [get_ports {egress_ready}]
-set_input_delay -clock [get_clocks {clk}] -min 175.3 [get_ports {egress_ready}]
-set_output_delay -clock [get_clocks {clk}] -max 259.8 [get_ports {egress_cbr egress_context[*] egress_data[*] egress_eop egress_error egress_first[*] \
+set_input_delay -clock [get_clocks {clk}] -max 872.8 [get_ports {egress_ready}]
+set_input_delay -clock [get_clocks {clk}] -min 164.7 [get_ports {egress_ready}]
+set_output_delay -clock [get_clocks {clk}] -max 274.3 [get_ports {egress_cbr egress_context[*] egress_data[*] egress_eop egress_error egress_first[*] \
     egress_last[*] egress_sop egress_valid}]
-set_output_delay -clock [get_clocks {clk}] -min -202.5 [get_ports {egress_cbr egress_context[*] egress_data[*] egress_eop egress_error egress_first[*] \
+set_output_delay -clock [get_clocks {clk}] -min -191.2 [get_ports {egress_cbr egress_context[*] egress_data[*] egress_eop egress_error egress_first[*] \
     egress_last[*] egress_sop egress_valid}]
 
 # apb, south
-set_input_delay -clock [get_clocks {pclk}] -max 4153.6 [get_ports {apb_paddr[*] apb_penable apb_psel apb_pwdata[*] apb_pwrite}]
-set_input_delay -clock [get_clocks {pclk}] -min 73.7 [get_ports {apb_paddr[*] apb_penable apb_psel apb_pwdata[*] apb_pwrite}]
-set_output_delay -clock [get_clocks {pclk}] -max 3866.9 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set_output_delay -clock [get_clocks {pclk}] -min -84.2 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay -clock [get_clocks {pclk}] -max 4119.0 [get_ports {apb_paddr[*] apb_penable apb_psel apb_pwdata[*] apb_pwrite}]
+set_input_delay -clock [get_clocks {pclk}] -min 54.5 [get_ports {apb_paddr[*] apb_penable apb_psel apb_pwdata[*] apb_pwrite}]
+set_output_delay -clock [get_clocks {pclk}] -max 3902.1 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay -clock [get_clocks {pclk}] -min -65.0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # scan ports, south
 # with scan_en low the chains carry no test data, so the scan ports are

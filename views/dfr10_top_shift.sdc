@@ -5,8 +5,8 @@
 # -min the latest at FF. Setup at SS and hold at FF are timed as the working
 # constraints time them. At the other corner each bound is off by the
 # difference in clock arrival between the corners.
-# pclk at u_dfr.u_apb_bridge.write_data_in[0]$_DFF_P_/CLK: 133.1 to 153.6 ps at SS, 73.7 to 84.2 ps at FF
-# clk at u_dfr.g_lane_framer[4].u_lane_framer.missed[0]$_SDFFE_PP0P_/CLK: 290.2 to 337.8 ps at SS, 175.3 to 202.5 ps at FF
+# pclk at u_dfr.u_apb_bridge.write_data_hold[3]$_DFF_P_/CLK: 97.9 to 119.0 ps at SS, 54.5 to 65.0 ps at FF
+# clk at u_dfr.g_tributary[9].u_tributary_accumulator.g_slot[0].g_byte[8].byte_kept[2]$_DFF_P_/CLK: 275.7 to 322.8 ps at SS, 164.7 to 191.2 ps at FF
 
 set_units -time ps -capacitance fF
 
@@ -216,36 +216,38 @@ set_false_path -hold -from [get_clocks {clk}] -to [get_cells {u_dfr.u_apb_bridge
 # scan ports, south
 # each chain's ends are timed against its own shift clock with the tester's
 # budget, hold included.
-set_input_delay -clock [get_clocks {pclk}] -max 3153.6 [get_ports {scan_in[43]}]
-set_input_delay -clock [get_clocks {pclk}] -min 73.7 [get_ports {scan_in[43]}]
-set_input_delay -clock [get_clocks {clk}] -max 3337.8 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] \
+set_input_delay -clock [get_clocks {pclk}] -max 3119.0 [get_ports {scan_in[44]}]
+set_input_delay -clock [get_clocks {pclk}] -min 54.5 [get_ports {scan_in[44]}]
+set_input_delay -clock [get_clocks {clk}] -max 3322.8 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] \
     scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] \
     scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] \
     scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] \
     scan_in[29] scan_in[30] scan_in[31] scan_in[32] scan_in[33] scan_in[34] scan_in[35] \
-    scan_in[36] scan_in[37] scan_in[38] scan_in[39] scan_in[40] scan_in[41] scan_in[42]}]
-set_input_delay -clock [get_clocks {clk}] -min 175.3 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] \
+    scan_in[36] scan_in[37] scan_in[38] scan_in[39] scan_in[40] scan_in[41] scan_in[42] \
+    scan_in[43]}]
+set_input_delay -clock [get_clocks {clk}] -min 164.7 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] \
     scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] \
     scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] \
     scan_in[22] scan_in[23] scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] \
     scan_in[29] scan_in[30] scan_in[31] scan_in[32] scan_in[33] scan_in[34] scan_in[35] \
-    scan_in[36] scan_in[37] scan_in[38] scan_in[39] scan_in[40] scan_in[41] scan_in[42]}]
-set_output_delay -clock [get_clocks {pclk}] -max 2866.9 [get_ports {scan_out[43]}]
-set_output_delay -clock [get_clocks {pclk}] -min -84.2 [get_ports {scan_out[43]}]
-set_output_delay -clock [get_clocks {clk}] -max 2709.8 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] \
+    scan_in[36] scan_in[37] scan_in[38] scan_in[39] scan_in[40] scan_in[41] scan_in[42] \
+    scan_in[43]}]
+set_output_delay -clock [get_clocks {pclk}] -max 2902.1 [get_ports {scan_out[44]}]
+set_output_delay -clock [get_clocks {pclk}] -min -65.0 [get_ports {scan_out[44]}]
+set_output_delay -clock [get_clocks {clk}] -max 2724.3 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] \
     scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] \
     scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] \
     scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] \
     scan_out[28] scan_out[29] scan_out[30] scan_out[31] scan_out[32] scan_out[33] scan_out[34] \
     scan_out[35] scan_out[36] scan_out[37] scan_out[38] scan_out[39] scan_out[40] scan_out[41] \
-    scan_out[42]}]
-set_output_delay -clock [get_clocks {clk}] -min -202.5 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] \
+    scan_out[42] scan_out[43]}]
+set_output_delay -clock [get_clocks {clk}] -min -191.2 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] \
     scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] \
     scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] \
     scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] \
     scan_out[28] scan_out[29] scan_out[30] scan_out[31] scan_out[32] scan_out[33] scan_out[34] \
     scan_out[35] scan_out[36] scan_out[37] scan_out[38] scan_out[39] scan_out[40] scan_out[41] \
-    scan_out[42]}]
+    scan_out[42] scan_out[43]}]
 
 # functional ports
 # while the chains shift, the functional ports carry no data. They are

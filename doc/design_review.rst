@@ -198,10 +198,12 @@ flow run that covers it. Runs are the testbench's ``+test=`` names.
        3.28% beside the north end of the deskew columns once they had moved,
        against 3% with 2.0 mW a register file.
      - serious
-     - Nine-strap bump bundles, M6 every 2.43 um and M5 pairs every 2.7 um,
-       chosen from drop runs of seven grids; 25.9% of the M6 tracks and 27.1%
-       of the M7 tracks.
-     - ``make ir-drop`` on layout run 29
+     - Nine-strap bump bundles, M6 every 38 tracks (2.432 um) and M5 pairs
+       every 2.7 um, chosen from drop runs of seven grids; the M6 straps and
+       the M7 straps between the bundles (about 4.1 um apart) centred on
+       tracks, 28.6% of the M6 tracks and 28.7% of the M7 tracks at the
+       spacing that a wire keeps from a wide strap.
+     - ``make ir-drop`` and ``scripts/grid_share.py`` on layout run 44
    * - DR23
      - The reduced kit kept the pad layer as a routing layer above M7, and the
        extractor stopped with signal 11 on every layout.

@@ -30,14 +30,14 @@ block's frame. The LEF abstract gives the exact shapes.
 ======= ====== ========================================================= ===============================
 Edge    Layer  Pins                                                      Position (um)
 ======= ====== ========================================================= ===============================
-west    M4     ``lane_data[159:0]``, ``lane_valid[3:0]``                 y = 1 to 105
-north   M5     ``fec_tx_data[127:0]``, ``fec_tx_valid``, ``fec_tx_sof``  x = 1 to 43 (west half)
-north   M5     ``fec_rx_data[127:0]``, ``fec_rx_valid``, ``fec_rx_sof``  x = 110 to 205 (east half)
-east    M4     every ``egress_`` pin                                     y = 1 to 30
-south   M5     ``rst_n``, ``presetn``, ``pclk``, ``clk``                 x = 49.6, 65.9, 67.5, 76.9
+west    M4     ``lane_data[159:0]``, ``lane_valid[3:0]``                 y = 1 to 107
+north   M5     ``fec_tx_data[127:0]``, ``fec_tx_valid``, ``fec_tx_sof``  x = 1 to 42 (west half)
+north   M5     ``fec_rx_data[127:0]``, ``fec_rx_valid``, ``fec_rx_sof``  x = 110 to 217 (east half)
+east    M4     every ``egress_`` pin                                     y = 1 to 28
+south   M5     ``pclk``, ``presetn``, ``clk``, ``rst_n``                 x = 69.7, 69.9, 76.2, 156.8
 south   M5     ``apb_`` pins                                             x = 65 to 78
-south   M5     ``scan_en``                                               x = 99.5
-south   M5     ``scan_in[40:0]``, ``scan_out[40:0]``                     x = 3 to 217
+south   M5     ``scan_en``                                               x = 98.8
+south   M5     ``scan_in[40:0]``, ``scan_out[40:0]``                     x = 2 to 216
 area    M7     ``VDD``, ``VSS``                                          straps of the full height
 ======= ====== ========================================================= ===============================
 
@@ -93,21 +93,21 @@ The limit is 3% of the 0.63 V supply (18.9 mV) per rail at SS, 100 C, from the
 bump to the cell, with 2.0 mW for each register file. The drop inside the block
 and the drop of the chip's supply network up to the bump add, so the chip may
 add no more than the difference between 3% and the block's figure on each rail.
-The block's figures are those of layout run 36, on the sign-off's power of its
-instances on the testbench's workload (39.2 mW on each rail, register files
+The block's figures are those of layout run 44, on the sign-off's power of its
+instances on the testbench's workload (39.3 mW on each rail, register files
 included at 2.0 mW each):
 
 ====== =================== ========================= ========================= =============================
 Rail   Power (mW)          Worst drop in the block   Location of the worst     Left for the chip
                                                      drop (um)
 ====== =================== ========================= ========================= =============================
-VDD    39.2                15.2 mV (2.41%)           deskew bank 1 high,       3.7 mV (0.59%)
+VDD    39.3                15.4 mV (2.44%)           deskew bank 1 high,       3.5 mV (0.56%)
                                                      (58.1, 127.8)
-VSS    39.2                17.2 mV (2.72%)           west edge, (8.1, 133.9)   1.7 mV (0.28%)
+VSS    39.3                17.1 mV (2.72%)           west edge, (5.0, 138.2)   1.8 mV (0.28%)
 ====== =================== ========================= ========================= =============================
 
-The current of each bump site is given in the IR view. The largest is 11.1 mA on
-VDD, at (10, 110), and 18.3 mA on VSS, at (60, 110). Each rail draws 62.2 mA in
+The current of each bump site is given in the IR view. The largest is 11.2 mA on
+VDD, at (10, 110), and 18.4 mA on VSS, at (60, 110). Each rail draws 62.4 mA in
 all.
 
 Clocks and port budgets
@@ -121,13 +121,14 @@ block.
 Clock  Period, functional  Period, shift    Latency, SS / TT / FF (ps)   Mean arrival, SS / TT / FF
                                                                          (ps)
 ====== =================== ================ ============================ ============================
-clk    1.0 ns              10 ns            272-309 / 202-228 / 162-184  274-318 / not given / 165-189
-pclk   10 ns               10 ns            76-87 / 56-63 / 45-50        96-115 / not given / 54-63
+clk    1.0 ns              10 ns            290-360 / 216-267 / 174-216  298-347 / not given / 178-205
+pclk   10 ns               10 ns            86-95 / 64-71 / 52-57        109-134 / not given / 62-74
 ====== =================== ================ ============================ ============================
 
-The latency, from the clock pin to the registers, is the range given by the
-clock tree path arcs of ``clk`` and ``pclk`` in each corner's Liberty view. The
-mean arrival is the mean latency of the domain's registers, given here as the
+The figures are those of the views handed off with layout run 44. The
+latency, from the clock pin to the registers, is the range given by the clock
+tree path arcs of ``clk`` and ``pclk`` in each corner's Liberty view, for a
+rising clock with a 20 ps transition at the pin. The mean arrival is the mean latency of the domain's registers, given here as the
 early to late arrival at the register that the hand-off SDC refers each clock
 to (its header lines); the TT arrival is not computed. The budgets below
 count from it, and not from the clock pin. Sign-off holds the registers on port
@@ -243,7 +244,7 @@ Item                                Value
 =================================== ==============================
 chains on ``clk``                   40 (``scan_in[0]`` to ``[39]``)
 chains on ``pclk``                  1 (``scan_in[40]``), 84 flops
-longest chain                       575 flops
+longest chain                       585 flops
 ``scan_in`` budget, shift mode      settles within 3.0 ns of an edge, held until the edge
 ``scan_out`` budget, shift mode     sampled 3.0 ns before the next edge, may change at the edge
 =================================== ==============================
@@ -385,19 +386,19 @@ Outline and pins
 
 The die is 232.63 um wide and 155.81 um tall (36,246 um2), with the core 1.08
 um inside it. The pins keep the edges of ``dfr`` at other positions, which the
-final layout gives (layout run 42):
+final layout gives (layout run 45):
 
 ======= ====== ========================================================= ===============================
 Edge    Layer  Pins                                                      Position (um)
 ======= ====== ========================================================= ===============================
-west    M4     ``lane_data[159:0]``, ``lane_valid[3:0]``                 y = 42 to 120
-north   M5     ``fec_tx_data[127:0]``, ``fec_tx_valid``, ``fec_tx_sof``  x = 69 to 82 (west of centre)
-north   M5     ``fec_rx_data[127:0]``, ``fec_rx_valid``, ``fec_rx_sof``  x = 116 to 155 (east of centre)
-east    M4     every ``egress_`` pin                                     y = 1 to 41
-south   M5     ``rst_n``, ``presetn``, ``clk``, ``pclk``                 x = 1.7, 77.0, 78.3, 79.9
-south   M5     ``apb_`` pins that the block reads or drives              x = 1 to 124
-south   M5     ``scan_en``                                               x = 105.7
-south   M5     ``scan_in[43:0]``, ``scan_out[43:0]``                     x = 2 to 230
+west    M4     ``lane_data[159:0]``, ``lane_valid[3:0]``                 y = 32 to 122
+north   M5     ``fec_tx_data[127:0]``, ``fec_tx_valid``, ``fec_tx_sof``  x = 25 to 80 (west of centre)
+north   M5     ``fec_rx_data[127:0]``, ``fec_rx_valid``, ``fec_rx_sof``  x = 116 to 203 (east of centre)
+east    M4     every ``egress_`` pin                                     y = 1 to 19
+south   M5     ``rst_n``, ``presetn``, ``pclk``, ``clk``                 x = 46.0, 47.1, 50.2, 74.5
+south   M5     ``apb_`` pins that the block reads or drives              x = 1 to 55
+south   M5     ``scan_en``                                               x = 101.6
+south   M5     ``scan_in[44:0]``, ``scan_out[44:0]``                     x = 2 to 228
 area    M7     ``VDD``, ``VSS``                                          straps of the full height
 ======= ====== ========================================================= ===============================
 
@@ -416,28 +417,40 @@ VSS    66.3, 166.3             27.9, 77.9, 127.9
 ====== ======================= ===================
 
 A copy's origin therefore lies at x = X_VDD - 16.3 um (mod 100 um) and
-y = Y_bump - 27.9 um (mod 50 um). The M6 straps stand every 2.16 um (28.4% of
-the M6 tracks, 27.2% of the M7 tracks), since the side bands beyond the outer
-VSS columns are 66 um wide.
+y = Y_bump - 27.9 um (mod 50 um). The side bands beyond the outer VSS columns
+are 66 um wide, where VDD has 16 um, so the M6 straps stand every 37 tracks
+(2.368 um), the most that stays under 30% of the tracks, and three in five
+are VSS. The grid takes 29.6% of the M6 tracks and 28.0% of the M7 tracks.
 
-On layout run 42, with the sign-off's power of its instances on the
-testbench's workload and 2.0 mW a register file, each rail carries 41.3 mW and
-65.6 mA. The worst drop in the block is 14.5 mV (2.30%) on VDD, beside deskew
-bank 1 at (68.8, 151.5) um, and 17.7 mV (2.81%) on VSS, at the north-west
-corner (3.5, 149.0) um, which leaves the chip 4.4 mV (0.70%) on VDD and 1.2 mV
-(0.19%) on VSS. The largest bump current is 11.7 mA on VDD at (16.3, 127.9) and
-18.5 mA on VSS at (66.3, 127.9). The IR view ``views/dfr10_top_ir.csv`` gives
+On layout run 45, with the sign-off's power of its instances on the
+testbench's workload and 2.0 mW a register file, each rail carries 41.7 mW and
+66.3 mA. The worst drop in the block is 17.4 mV (2.76%) on VDD, at deskew
+bank 1 high (60.8, 136.2) um, and 17.2 mV (2.73%) on VSS, at the west edge
+(2.7, 122.6) um, which leaves the chip 1.5 mV (0.24%) on VDD and 1.7 mV
+(0.27%) on VSS. The largest bump current is 11.6 mA on VDD at (16.3, 127.9) and
+18.3 mA on VSS at (66.3, 127.9). The IR view ``views/dfr10_top_ir.csv`` gives
 every site.
 
-Rings, latency and scan
-~~~~~~~~~~~~~~~~~~~~~~~
+Rings, latency, scan and clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With ten ODU2 on slots 8n - 7 to 8n, the contexts on slots 65 to 72 and 73 to 80
 have rings of 32 words, about 410 ns of traffic (Egress handshake above). A
 word waits at most 250 cycles for its bank write at ten contexts (248 at
-eight), and the append stays at the fifth edge. The 25,819 flops lie on 44
-chains: 43 on ``clk`` (``scan_in[0]`` to ``[42]``) and one of 84 flops on
-``pclk`` (``scan_in[43]``), the longest of 599 flops.
+eight), and the append stays at the fifth edge. The 25,959 flops lie on 45
+chains: 44 on ``clk`` (``scan_in[0]`` to ``[43]``) and one of 84 flops on
+``pclk`` (``scan_in[44]``), the longest of 589 flops.
+
+The clocks of the views handed off with layout run 45, given as for ``dfr``
+(Clocks and port budgets):
+
+====== ============================ ============================
+Clock  Latency, SS / TT / FF (ps)   Mean arrival, SS / TT / FF
+                                    (ps)
+====== ============================ ============================
+clk    276-316 / 206-235 / 163-191  276-323 / not given / 165-191
+pclk   78-89 / 59-66 / 48-53        98-119 / not given / 55-65
+====== ============================ ============================
 
 Views
 ~~~~~

@@ -501,12 +501,17 @@ grid with the rails alternating by column, VDD columns 100 um apart and VSS
 columns halfway between.
 
 Every M6 and M7 strap is 0.544 um wide, the widest in the deck's width table
-(the M6 and M7 maximum is 640 nm). The M6 straps alternate between the rails
-every 2.43 um (nine rows), and the M5 pairs stand every 2.7 um. Each bump column
-carries a bundle of nine M7 straps of its rail, 1.088 um apart and centred on
-the column, 9.2 um wide in all, on which the bump's pad lands, so that a pad
-touches one rail only. Between the bundles the M7 straps alternate about every
-3.3 um. The grid takes 25.9% of the M6 tracks and 27.1% of the M7 tracks.
+(the M6 and M7 maximum is 640 nm). A signal wire must keep 0.072 um from a shape
+wider than 0.033 um (the layers' spacing table), so a strap closes every track
+whose wire would come within 0.072 um of it: 11 tracks of 0.064 um when the
+strap is centred on a track, 12 when it is centred between two. The M6 straps
+and the M7 straps between the bundles are therefore centred on tracks. The M6
+straps alternate between the rails every 38 tracks (2.432 um), and the M5 pairs
+stand every 2.7 um. Each bump column carries a bundle of nine M7 straps of its
+rail, 1.088 um apart and centred on the column, 9.2 um wide in all, on which the
+bump's pad lands, so that a pad touches one rail only. Between the bundles the
+M7 straps alternate about every 4.1 um. The grid takes 28.6% of the M6 tracks
+and 28.7% of the M7 tracks.
 Static drop is at most 3% per rail at SS, 0.63 V, 100 C, with 2.0 mW for each
 macro.
 
@@ -552,7 +557,7 @@ Ten-context level
 
 The level ``dfr10`` serves a line port of a 10x10G muxponder, which maps ten
 ODU2 of eight slots each into all 80 slots. Its top ``dfr10_top`` holds
-``dfr_top`` as ``u_dfr`` with ``CONTEXTS`` = 10 and ``SCAN_CHAINS`` = 44, set
+``dfr_top`` as ``u_dfr`` with ``CONTEXTS`` = 10 and ``SCAN_CHAINS`` = 45, set
 by the level's build, so the RTL's defaults stay those of ``dfr``. Ports,
 clocks, modes, constraints, port budgets, memories and the carving of the
 elastic buffer by slot are the same. What follows from K = 10:
@@ -565,8 +570,8 @@ words a bank can hold, B                     8                              10
 bank empty after                             11 cycles                      13 cycles
 word's wait for its bank write, at most      248 cycles                     250 cycles
 append to commit, at most                    250 cycles                     252 cycles
-flops, scan chains                           23,332 on 41 chains            25,819 on 44 chains
-cells after synthesis                        80,556                         90,983
+flops, scan chains                           23,472 on 41 chains            25,959 on 45 chains
+cells after synthesis                        82,923                         94,380
 ============================================ ============================== ==============================
 
 The search's answer still comes in time (K + 2 = 12 <= 4L - 1 = 15), and every
@@ -585,6 +590,7 @@ holds ten accumulators, the block's densest wiring.
 
 The power grid keeps the 50 um bump pitch, the alternation of the rails by
 column and the nine-strap bundles. The bump offset of (16.3, 27.9) um centres
-the rows on the die, and the M6 straps stand every 2.16 um, since the side
-bands beyond the outer VSS columns are 66 um wide. The grid takes 28.4% of the
-M6 tracks and 27.2% of the M7 tracks.
+the rows on the die. The side bands beyond the outer VSS columns are 66 um
+wide, where VDD has 16 um, so the M6 straps stand every 37 tracks (2.368 um)
+and three in five are VSS. The grid takes 29.6% of the M6 tracks and 28.0% of
+the M7 tracks.

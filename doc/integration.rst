@@ -47,8 +47,8 @@ block. Their pins are spread along the south edge, and they may be tied off.
 Every other pin of these groups drives or is driven by one buffer or inverter
 within 10 um of it, and on three FEC and three lane inputs a hold delay cell
 stands between the pin and the buffer. The Liberty views' pin capacitance is
-that cell's input. On layout run 36 port timing on the views stays within
-0.81 ps of flat timing at every port, for each edge apart (runs record r10).
+that cell's input. On layout run 44 port timing on the views stays within
+1.16 ps of flat timing at every port, for each edge apart.
 The netlist holds no FAx1 full adder, because the view writer leaves out that
 cell's arc from CON to SN.
 

@@ -38,6 +38,9 @@ Run   Stage reached                RTL      WNS ps  TNS ps   Hold ps Overflow  D
 40    global route, dfr10          ff729be  +43.2   0        +10.0   0         n/a    n/a       r11_ten_context_level
 41    GDS, after ECO, dfr10        ff729be  +55.2   0        +9.7    0         0      n/a       r11_ten_context_level
 42    GDS, after ECO, dfr10        32c1f70  +62.2   0        +9.7    0         0      17,125    r12_ten_context_sign_off
+43    placement, grid trials       32c1f70  n/a     n/a      n/a     n/a       n/a    n/a       r13_gfp_resume_and_grid_share
+44    GDS, after ECO               a716c21  +42.5   0        +8.9    6         0      18,779    r13_gfp_resume_and_grid_share
+45    GDS, after ECO, dfr10        a716c21  +47.0   0        +6.4    0         0      20,817    r13_gfp_resume_and_grid_share
 ===== ============================ ======== ======= ======== ======= ========= ====== ========= ====================================
 
 Runs 5, 6, 8, 10, 15, 16, 18 to 24 and 28b changed one setting each and are
@@ -52,7 +55,12 @@ is run 35 with the FAx1 full adder barred, whose arc from CON to SN the timing
 views leave out, and it is the layout of release 1.3. Runs 37 to 41 are the
 level ``dfr10`` (CONTEXTS = 10, RTL 32c1f70 under the wrapper of ff729be),
 whose flow commits each record names. Run 42 is run 41 with FAx1 barred, the
-layout of ``dfr10``'s whole sign-off; its area is that at the floorplan.
+layout of ``dfr10``'s whole sign-off; its area is that at the floorplan. Run 43 is
+the placed block of each level with each grid tried for its share of M6 and
+M7 counted with the wide-strap spacing. Run 44 is ``dfr`` and run 45 ``dfr10``
+on the RTL with the GFP resume, each with its new grid; run 44's overflow of 6
+is on adjusted capacity (7 edges, each with a free track), and both areas are
+final.
 
 Releases
 --------

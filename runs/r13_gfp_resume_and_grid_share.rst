@@ -119,9 +119,12 @@ What this record does not show
   file); setup +39.9 ps and hold +8.4 ps in the sign-off, coverage 99.45% and
   98.83%, mutants 28 of 30 and 18 of 20. Its own checks and their bad inputs
   ran in the same command.
-- The whole sign-off of run 45 (``dfr10``) had not been run when this record
-  was written; its own checks passed and failed on their bad inputs, and its
-  views were rebuilt byte for byte.
+- ``make -f dfr10.mk signoff SIGNOFF_FLAGS=--record`` on the same files
+  ended SIGNOFF OPEN on run 45, 28 checks passed, only ``ir`` open under its
+  ``tool:`` reason (7.47% and 6.58%); setup +54.5 ps and hold +7.5 ps in the
+  sign-off, coverage 99.45% and 98.83%, mutants 90 % (at least 85), 27 of 30 caught (0 others proved equivalent) and 85 % (at least 70), 17 of 20 caught (0 others proved equivalent).
+  Its own checks passed and failed on their bad inputs, and its views were
+  rebuilt byte for byte.
 - No proof shows that the resume covers every arrangement of up to four
   headers in a word; the directed cases and the random GFP runs do.
 - At ``dfr`` the clock tree's insertion at SS grew by about 45 ps against

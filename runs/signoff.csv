@@ -16,16 +16,16 @@ dfr,wire_length_um,681803
 dfr10,bench_frame_cycles,1020
 dfr10,bench_ring_depth_8,32
 dfr10,bench_ring_depth_9,32
-dfr10,cell_area_um2,17556
+dfr10,cell_area_um2,17873.6
 dfr10,core_area_um2,35399.1
 dfr10,die_area_um2,36246.1
-dfr10,excepted_endpoints,1706
+dfr10,excepted_endpoints,1710
 dfr10,exceptions,18
-dfr10,hold_slack_ns,0.009454
+dfr10,hold_slack_ns,0.007516
 dfr10,max_delays_ns,3.5
 dfr10,period_ns,1
-dfr10,power_mw,96.4671
-dfr10,setup_slack_ns,0.063656
-dfr10,synth_cells,90973
-dfr10,timed_endpoints,107194
-dfr10,wire_length_um,762118
+dfr10,power_mw,96.881
+dfr10,setup_slack_ns,0.054501
+dfr10,synth_cells,94370
+dfr10,timed_endpoints,107756
+dfr10,wire_length_um,793207

@@ -31,10 +31,11 @@ facing their logic, and the placed cells coloured by unit.
   folder with the files of commit 4f37862 rebuilt layout run 44 and ended
   SIGNOFF OPEN, with 28 checks passed and only the two `ir` items open under
   their `tool:` reason (7.04% and 6.68% at 7.4 mW a register file).
-- `dfr10` (ten contexts, section below): its whole sign-off has not been run
-  on layout run 45. The figures below are the flow's and the project's own
-  checks'. The sign-off of release 1.3's RTL on layout run 42 no longer
-  stands for this level.
+- `dfr10` (ten contexts, section below): one `make -f dfr10.mk signoff
+  SIGNOFF_FLAGS=--record` on layout run 45 (files of commit 4f37862, built
+  from an empty build folder) ended SIGNOFF OPEN, with 28 checks passed and
+  only its two `ir` items open under the same `tool:` reason (7.47% and
+  6.58% at 7.4 mW a register file).
 
 ## Targets and results
 
@@ -74,7 +75,6 @@ in the same `make signoff`.
   must be a macro of the layout, with a power above zero". The rows of both
   levels stand in `signoff/pending` with a `tool:` reason, and the own drop
   check at 2.0 mW a macro stands in.
-- The whole sign-off of `dfr10` on layout run 45 has not been run.
 - No proof shows that a ring never overflows for every slot table; random and
   constructed tables pass (specification, Elastic-buffer write).
 - No proof shows that the GFP resume covers every arrangement of up to four
@@ -83,13 +83,12 @@ in the same `make signoff`.
 - Mutant draws 12, 21 and 107 survive at `dfr` (CI on commit 4f37862): 12
   differs only beyond the stated skew, 21 and 107 change only bytes that the
   interface leaves undefined. Draw 108 is proved equivalent at the deskew
-  read's ports (`make mutant-proof`). At `dfr10` the sign-off's draw on the
-  RTL of release 1.3 left seven survivors, with no better test or proof on
-  main: 5 (lane framer 5 never frames at offset 4) and 105 (lane framer 16
+  read's ports (`make mutant-proof`). At `dfr10` the sign-off's draw on layout
+  run 45 leaves six survivors (27 of 30, 17 of 20), with no better test or
+  proof on main: 5 (lane framer 5 never frames at offset 4) and 105 (lane framer 16
   loses frame one miss early) are gaps of the lane runs; 12 (context 6's read
   position held in reset) and 98 (tributary 4's wrapped bytes to another ring
-  entry) are gaps of the context runs; 28 (bit 4 of a byte's context, which no
-  context below 16 sets), 29 and 106 (byte enables beyond the fill end, which
+  entry) are gaps of the context runs; 29 and 106 (byte enables beyond the fill end, which
   later bytes overwrite) read as equivalent, which no proof has shown. The
   tests and unit proofs written for them earlier were never merged and are
   not in this repository.
@@ -121,13 +120,13 @@ and views (`views/dfr10_top*`). `make -f dfr10.mk signoff` builds it, writes
 its views, runs its whole sign-off and its own checks, as `make signoff` does
 for `dfr`. Its outline is frozen (die 232.627 x 155.812 um).
 
-Figures of layout run 45 (the flow's final report) and of its own checks, on
-the files of commit 4f37862 built from an empty build folder; its whole
-sign-off has not been run on this layout:
+Figures of the whole sign-off of `dfr10` on layout run 45 (files of commit
+4f37862, figures in `runs/signoff.csv`, rows `dfr10`) and of its own checks on
+the same build:
 
 | Figure (dfr10) | Result | Source |
 |---|---|---|
-| Setup, hold | +46.98 ps (SS), +6.40 ps (FF) | the flow's final report |
+| Setup, hold | +54.5 ps (SS), +7.5 ps (FF), both modes (the flow's report: +46.98, +6.40) | sign-off `slack` |
 | Throughput | 1,020 cycles a frame with ten ODU2 on all 80 slots | `make bench10` (12 of 12 runs on RTL a716c21) |
 | Static IR drop, 2.0 mW a macro | VDD 2.76%, VSS 2.73% (own check, workload power) | `make -f dfr10.mk ir-drop` |
 | Grid share | M6 29.6%, M7 28.0% | `scripts/grid_share.py` |

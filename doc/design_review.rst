@@ -200,7 +200,7 @@ flow run that covers it. Runs are the testbench's ``+test=`` names.
      - serious
      - Nine-strap bump bundles, M6 every 38 tracks (2.432 um) and M5 pairs
        every 2.7 um, chosen from drop runs of seven grids; the M6 straps and
-       the M7 straps between the bundles (about 4.1 um apart) centred on
+       the M7 straps between the bundles (about 3.75 um apart) centred on
        tracks, 28.6% of the M6 tracks and 28.7% of the M7 tracks at the
        spacing that a wire keeps from a wide strap.
      - ``make ir-drop`` and ``scripts/grid_share.py`` on layout run 44

@@ -510,7 +510,7 @@ straps alternate between the rails every 38 tracks (2.432 um), and the M5 pairs
 stand every 2.7 um. Each bump column carries a bundle of nine M7 straps of its
 rail, 1.088 um apart and centred on the column, 9.2 um wide in all, on which the
 bump's pad lands, so that a pad touches one rail only. Between the bundles the
-M7 straps alternate about every 4.1 um. The grid takes 28.6% of the M6 tracks
+M7 straps alternate about every 3.75 um. The grid takes 28.6% of the M6 tracks
 and 28.7% of the M7 tracks.
 Static drop is at most 3% per rail at SS, 0.63 V, 100 C, with 2.0 mW for each
 macro.

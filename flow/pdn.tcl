@@ -9,7 +9,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # VDD columns at x = 100 um * n + 10 um and VSS columns halfway between. Each
 # bump lands on a bundle of nine M7 straps of its own net, centred on its
 # column, so the pad touches one net only. Between the bundles the M7 straps
-# alternate about every 4.1 um. Every strap is 0.544 um wide, the widest that
+# alternate about every 3.75 um. Every strap is 0.544 um wide, the widest that
 # the deck allows on M6 and M7.
 set strap_width 0.544
 set bundle_straps 9

@@ -210,10 +210,25 @@ equiv-final: $(STAMPS)/final.done
 # The deskew read's position on a drop (mutant_deskew_drop_position) shows at
 # no output, so it is proved rather than tested. The lane tables' registers,
 # which the mutant leaves alone, are taken as inputs shared by both designs.
+# The accumulator's extra byte enable in the next word slot
+# (mutant_accumulator_next_byte3) writes a byte that is rewritten before its
+# word completes. Its harness shows the word data only when the elastic-buffer
+# write takes it.
 .PHONY: mutant-proof
 mutant-proof:
 	scripts/mutant_proof.sh build/mutant-proof rtl/deskew_read.sv tests/cases/mutant_deskew_drop_position.sed \
 	  deskew_read_ports tb/deskew_read_ports.sv 'u_deskew_read.g_last*entry' 'u_deskew_read.g_position*entry'
+	scripts/mutant_proof.sh build/mutant-proof-accumulator rtl/tributary_accumulator.sv \
+	  tests/cases/mutant_accumulator_next_byte3.sed tributary_accumulator_ports tb/tributary_accumulator_ports.sv
+
+# the same proof must find the stale byte of a mutant that never writes byte 3
+# of the next word slot
+.PHONY: mutant-proof-bad
+mutant-proof-bad:
+	if scripts/mutant_proof.sh build/mutant-proof-bad rtl/tributary_accumulator.sv \
+	  tests/cases/mutant_accumulator_byte3_unwritten.sed tributary_accumulator_ports tb/tributary_accumulator_ports.sv; then \
+	  echo "mutant_proof proved a mutant that leaves byte 3 of a taken word stale"; exit 1; fi
+	test -s build/mutant-proof-bad/trace.txt
 
 ci-flow: $(STAMPS)/place.done
 	for mode in func shift; do \

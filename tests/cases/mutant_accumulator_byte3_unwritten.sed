@@ -1,0 +1,2 @@
+# byte 3 of the next word slot is never written at a completion
+s/enable_next\[i\] = completes && (4'(i) < fill_end\[3:0\]);/enable_next[i] = completes \&\& (i != 3 \&\& 4'(i) < fill_end[3:0]);/

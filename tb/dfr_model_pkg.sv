@@ -671,6 +671,7 @@ package dfr_model_pkg;
     int group[20];
     int offset[20];
     bit lost[20];
+    bit fas_missed[int];
     int corrupt[int];
     logic [39:0] spread[256];
     otu_frame held[20];
@@ -705,6 +706,31 @@ package dfr_model_pkg;
       bits[lane] = longint'(random.next()) & ((64'd1 << bit_count[lane]) - 1);
     endfunction
 
+    // A new skew taken mid-stream: random bits are inserted, or the lane's
+    // next bits dropped, so that it lags its source by skew bits from here on.
+    function void retime(int lane, int skew);
+      int change = skew - skew_bits[lane];
+      skew_bits[lane] = skew;
+      if (change >= 0) begin
+        prefix_bytes[lane] += change / 8;
+        bits[lane] = (bits[lane] << (change % 8)) | (longint'(random.next()) & ((64'd1 << (change % 8)) - 1));
+        bit_count[lane] += change % 8;
+        return;
+      end
+      change = -change;
+      while (change > 0) begin
+        int taken;
+        if (bit_count[lane] == 0) begin
+          bits[lane] = longint'(lane_byte(lane));
+          bit_count[lane] = 8;
+        end
+        taken = change < bit_count[lane] ? change : bit_count[lane];
+        bit_count[lane] -= taken;
+        bits[lane] &= (64'd1 << bit_count[lane]) - 1;
+        change -= taken;
+      end
+    endfunction
+
     function byte unsigned lane_byte(int lane);
       int g, index;
       otu_frame source;
@@ -720,6 +746,8 @@ package dfr_model_pkg;
       if (index >= 6) value = source.bytes[index] ^ otu_scrambler::table_bytes[index];
       else if (index == 5) value = byte'(frame[lane] % 240);
       else value = source.bytes[index];
+      // the last OA2 of the pattern changed, so that the lane's FAS is missing
+      if (index == 4 && fas_missed.exists(frame[lane])) value ^= 8'h01;
       if (lost[lane]) begin
         value = byte'(random.next());
         if (corrupt.exists(frame[lane])) corrupt[frame[lane]] |= 1 << lane;

@@ -433,6 +433,7 @@ module dfr_tb;
     end
     if (fec_check_on && otu.frames.exists(fec_frame)) begin
       logic [127:0] expected = otu.word(fec_frame, fec_word);
+      if (fec_word == 0 && lanes.fas_missed.exists(fec_frame)) expected[127 - 8 * 4 -: 8] ^= 8'h01;
       if (!lanes.is_corrupt(fec_frame, fec_word) && fec_tx_data !== expected) begin
         fec_bad_words++;
         if (fec_bad_words <= 5)
@@ -560,6 +561,7 @@ module dfr_tb;
 
   bit latency_checked = 1;
   longint feed_index[CONTEXTS];
+  bit [15:0] whole_appends[CONTEXTS][3];
   longint appended_end[CONTEXTS][$];
   longint appended_at[CONTEXTS][$];
   int latency_worst = 0;
@@ -578,6 +580,8 @@ module dfr_tb;
     for (int c = 0; c < CONTEXTS; c++) begin
       if (word == 0) feed_index[c] = source.first_index[c];
       if (count[c] == 0) continue;
+      // fill level and ring entry of a cbr context follow from its byte count
+      if (count[c] == 16) whole_appends[c][int'(feed_index[c] / 16 % 3)][int'(feed_index[c] % 16)] = 1;
       feed_index[c] += count[c];
       if (otu.tribs[c] == null || (!otu.tribs[c].cbr && checkers[c].flushed)) continue;
       stamp_push(appended_end, c, feed_index[c]);
@@ -1138,6 +1142,22 @@ module dfr_tb;
     lane_phase[3] = lane_phase[2];
   endfunction
 
+  // waits until every lane has sent group g of frame f
+  task automatic wait_lanes_past(int f, int g);
+    int least;
+    do begin
+      least = lanes.frame[0] * 51 + lanes.group[0];
+      for (int l = 1; l < 20; l++)
+        if (lanes.frame[l] * 51 + lanes.group[l] < least) least = lanes.frame[l] * 51 + lanes.group[l];
+      if (least < f * 51 + g) idle(40);
+    end while (least < f * 51 + g);
+  endtask
+
+  // the fifth FAS that a lane misses, the first being in frame first or later
+  function automatic int fifth_missed(int lane, int first);
+    return first + ((lane - first) % 20 + 20) % 20 + 80;
+  endfunction
+
   task automatic wait_alignment(int limit_cycles);
     longint start = cycle;
     while (fec_frame < 0 && cycle < start + longint'(limit_cycles)) idle(100);
@@ -1214,10 +1234,10 @@ module dfr_tb;
   endtask
 
   task automatic test_lanes();
-    int lost_lane, lost_position;
+    int lost_lane, lost_position, first_missed;
     int unsigned data;
     longint start;
-    watchdog_limit = 230_000;
+    watchdog_limit = 250_000;
     reset_all();
     otu.omfi_offset = 0;
     start_lanes(0, 1006, 1, 5);
@@ -1233,33 +1253,49 @@ module dfr_tb;
     expect_register('h70C, 0, "DESKEW_ERROR_COUNT with 1,184 bits of skew, before the loss");
     check(fec_frames_checked >= 2, "no fec_tx frame checked before the loss");
 
-    // Lane 5 shows its FAS in frame 45. It is lost in the frame before, so that
-    // its fifth missed FAS comes four lane frames later.
+    // Every logical lane l showed its FAS in frame l + 40 while in frame, and
+    // then misses it in frames l + 60 to l + 140. The lane at receive
+    // position 7 carries garbage over the same frames. In the middle of each
+    // frame, far from every FAS, STATUS must show each lane in frame up to
+    // its fifth missed FAS and out of frame from there until the second FAS
+    // after it. A lane out of frame takes a new skew, p mod 8 bits beyond a
+    // whole byte for receive position p, so that the framers hunt again at
+    // other bit offsets. The new skews never widen the spread between lanes.
+    first_missed = lanes.first_frame + 60;
+    for (int f = first_missed; f < first_missed + 100; f++) lanes.fas_missed[f] = 1;
     lost_position = 7;
     lost_lane = lanes.lane_at[lost_position];
-    while (((lost_lane - lanes.frame[lost_lane]) % 20 + 20) % 20 != 1) idle(50);
-    lanes.lost[lost_lane] = 1;
     fec_disrupt = 1;
-    note($sformatf("logical lane %0d at receive position %0d carries garbage", lost_lane, lost_position));
-    start = cycle;
-    do begin
-      idle(1000);
+    note($sformatf("every lane misses five FAS from frame %0d, lane %0d at receive position %0d carries garbage",
+                   first_missed, lost_lane, lost_position));
+    for (int f = first_missed - 1; f < first_missed + 140; f++) begin
+      wait_lanes_past(f, 12);
+      if (f == fifth_missed(lost_lane, first_missed) - 81) lanes.lost[lost_lane] = 1;
       apb_read('h004, data);
-    end while (data[lost_position] && cycle < start + 110_000);
-    check(!data[lost_position], "lost lane never left frame");
-    // five missed FAS span four lane frames of 16,320 bytes, 20,400 cycles at 80% valid
-    check(cycle - start > 3 * 20_400, $sformatf("lost lane left frame after %0d cycles", cycle - start));
-    check(!data[20], "alignment kept after a lane left frame");
-    note("lane out of frame, restored");
-    lanes.lost[lost_lane] = 0;
-    expect_register('h700, 1, "LANE_LOSS_COUNT after the loss");
+      for (int p = 0; p < 20; p++) begin
+        int lane = lanes.lane_at[p];
+        int fifth = fifth_missed(lane, first_missed);
+        bit expected = f < fifth || f >= fifth + 40;
+        if (data[p] != expected)
+          fail($sformatf("frame %0d: STATUS shows lane %0d at receive position %0d in frame %0d, expected %0d (fifth missed FAS in frame %0d)",
+                         f, lane, p, data[p], expected, fifth));
+        if (f == fifth && !expected) begin
+          lanes.lost[lane] = 0;
+          lanes.retime(lane, 8 * (lanes.skew_bits[lane] >= 16 ? lanes.skew_bits[lane] / 8 - 1 : 0) + p % 8);
+        end
+      end
+      if (f < first_missed + 80) check(data[20], $sformatf("frame %0d: alignment lost with every lane in frame", f));
+      else if (f < first_missed + 139) check(!data[20], $sformatf("frame %0d: lanes aligned with a lane out of frame", f));
+    end
+    note("every lane back in frame");
+    expect_register('h700, 20, "LANE_LOSS_COUNT after the loss");
     expect_register('h70C, 1, "DESKEW_ERROR_COUNT after the loss");
     start = cycle;
     do begin
       idle(1000);
       apb_read('h004, data);
     end while (!data[20] && cycle < start + 60_000);
-    check(data[20:0] == 21'h1FFFFF, $sformatf("STATUS %08h after the lane returned", data));
+    check(data[20:0] == 21'h1FFFFF, $sformatf("STATUS %08h after the lanes returned", data));
     begin
       int checked = fec_frames_checked;
       int frames_before = fec_frames_total;
@@ -1295,7 +1331,7 @@ module dfr_tb;
       check(fec_frames_checked >= checked + 3, "fec_tx not checked after realignment");
     end
     stop_and_drain();
-    expect_register('h700, 1, "LANE_LOSS_COUNT");
+    expect_register('h700, 20, "LANE_LOSS_COUNT");
     expect_register('h70C, 1, "DESKEW_ERROR_COUNT");
     expect_register('h704, full_frames, "FRAME_COUNT");
     note($sformatf("%0d fec_tx frames checked, %0d short", fec_frames_checked, fec_short_frames));
@@ -1401,7 +1437,7 @@ module dfr_tb;
     for (int s = 29; s <= 75; s++) slots_cbr.push_back(s);
     void'(add_context(0, 1, 14650, slots_dr9, "ODU2 on 1-4 and 77-80"));
     void'(add_context(1, 0, 15100, slots_gfp, "ODUflex GFP"));
-    void'(add_context(2, 1, 15000, slots_cbr, "ODUflex CBR"));
+    void'(add_context(4, 1, 15000, slots_cbr, "ODUflex CBR"));
     bring_up(frame);
     frame = next_boundary(frame);
     wait_frame(frame + 1);
@@ -1411,6 +1447,13 @@ module dfr_tb;
     check_context_status(1, 1);
     stop_and_drain();
     final_checks();
+
+    // the wide cbr context appends whole words at every fill level of every
+    // ring entry, so that each entry takes the bytes that wrap from the one before
+    for (int entry = 0; entry < 3; entry++)
+      check(whole_appends[4][entry] == 16'hFFFF,
+            $sformatf("ring entry %0d of context 4 took whole words only at fill levels %04h", entry,
+                      whole_appends[4][entry]));
     summary();
   endtask
 

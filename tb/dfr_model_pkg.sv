@@ -446,9 +446,13 @@ package dfr_model_pkg;
 
   // otu4 frames, unscrambled, as the decoder returns them
 
+  // frame.owner of a byte that fills a slot assigned to an absent context
+  localparam byte ABSENT_OWNER = -2;
+
   class otu4_source;
     tributary tribs[MAX_CONTEXTS];
     int owner[80];
+    int absent[80];
     int switch_frame = -1;
     int omfi_offset = 0;
     int omfi_corrupt[int];
@@ -460,6 +464,7 @@ package dfr_model_pkg;
     function new(int unsigned seed);
       random = new(seed);
       foreach (owner[s]) owner[s] = -1;
+      foreach (absent[s]) absent[s] = -1;
       otu_scrambler::build();
     endfunction
 
@@ -550,7 +555,49 @@ package dfr_model_pkg;
     function void add(tributary trib, int slot_list[$]);
       tribs[trib.ctx] = trib;
       trib.slots = slot_list;
-      foreach (slot_list[i]) owner[slot_list[i] - 1] = trib.ctx;
+      foreach (slot_list[i]) begin
+        owner[slot_list[i] - 1] = trib.ctx;
+        absent[slot_list[i] - 1] = -1;
+      end
+    endfunction
+
+    // Slots assigned to a context number that the block does not have. They
+    // carry no client bytes, so they are filled like unassigned slots, and
+    // their bytes are marked only to name them in a failure report.
+    function void add_absent(int ctx, int slot_list[$]);
+      foreach (slot_list[i]) begin
+        if (owner[slot_list[i] - 1] >= 0)
+          $fatal(1, "slot %0d of context %0d given to absent context %0d", slot_list[i], owner[slot_list[i] - 1], ctx);
+        absent[slot_list[i] - 1] = ctx;
+      end
+    endfunction
+
+    // The byte of an absent context's slot, equal to value, that was sent
+    // between byte index of a cbr context and the context's byte before it
+    function string absent_byte(int ctx, longint index, byte unsigned value);
+      if (tribs[ctx] == null || !tribs[ctx].cbr) return "";
+      foreach (frames[number]) begin
+        otu_frame frame = frames[number];
+        int previous = -1;
+        longint count;
+        if (index < frame.first_index[ctx] || index >= frame.progress[ctx]) continue;
+        count = index - frame.first_index[ctx];
+        for (int pos = 0; pos < OTU_BYTES; pos++) begin
+          if (frame.owner[pos] != byte'(ctx)) continue;
+          if (count == 0) begin
+            for (int q = previous + 1; q < pos; q++) begin
+              int k = (q / OTU_ROW) * ROW_SLOTS + q % OTU_ROW - 16;
+              if (frame.owner[q] == ABSENT_OWNER && frame.bytes[q] == value)
+                return $sformatf(", the byte of slot %0d (context %0d) at byte %0d of frame %0d", k % 80 + 1,
+                                 absent[k % 80], q, number);
+            end
+            return "";
+          end
+          count--;
+          previous = pos;
+        end
+      end
+      return "";
     endfunction
 
     function void build(int number);
@@ -626,6 +673,7 @@ package dfr_model_pkg;
             frame.owner[pos] = byte'(c);
           end else begin
             frame.bytes[pos] = byte'(random.next());
+            if (c < 0 && absent[s] >= 0) frame.owner[pos] = ABSENT_OWNER;
           end
         end
       end
@@ -820,6 +868,8 @@ package dfr_model_pkg;
     longint delivered_pos[$];
     int delivered_length[$];
     string last_failure = "";
+    longint wrong_index = -1;
+    byte unsigned wrong_value = 0;
 
     function new(int ctx_number);
       ctx = ctx_number;
@@ -861,7 +911,14 @@ package dfr_model_pkg;
           return 1;
         end
         if (!(disrupt || tolerant)) begin
-          last_failure = $sformatf("cbr data differ at byte %0d", cbr_next);
+          for (int i = 15; i >= 0; i--) begin
+            if (at(data, i) != trib.cbr_byte(cbr_next + longint'(i))) begin
+              wrong_index = cbr_next + longint'(i);
+              wrong_value = at(data, i);
+            end
+          end
+          last_failure = $sformatf("cbr data differ at byte %0d: byte %0d is %02h, expected %02h", cbr_next,
+                                   wrong_index, wrong_value, trib.cbr_byte(wrong_index));
           return 0;
         end
       end
@@ -1028,6 +1085,7 @@ package dfr_model_pkg;
 
     function bit word(logic [127:0] data, bit sop, int first, bit eop, int last, bit error, bit cbr);
       words++;
+      wrong_index = -1;
       if (eop) eops++;
       if (!active) begin
         last_failure = "word of an inactive context";

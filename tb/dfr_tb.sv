@@ -487,7 +487,9 @@ module dfr_tb;
       context_checker tracker = checkers[int'(egress_context)];
       if (!tracker.word(egress_data, egress_sop, int'(egress_first), egress_eop, int'(egress_last), egress_error,
                         egress_cbr))
-        fail($sformatf("egress context %0d: %s", egress_context, tracker.last_failure));
+        fail($sformatf("egress context %0d: %s%s", egress_context, tracker.last_failure,
+                       tracker.wrong_index < 0 ? "" :
+                       otu.absent_byte(int'(egress_context), tracker.wrong_index, tracker.wrong_value)));
       else if (egress_cbr && !tracker.retyped) check_latency(int'(egress_context), tracker.cbr_word_start);
       else if (!egress_cbr && !egress_error && tracker.locked && !tracker.flushed)
         check_latency(int'(egress_context), otu.tribs[int'(egress_context)].odu.stream_index(16 * tracker.last_word));
@@ -1311,10 +1313,21 @@ module dfr_tb;
       // looped from fec_tx
       begin
         int slot_list[$] = '{1};
+        int absent_slots[4] = '{2, 27, 41, 80};
+        int absent_contexts[4] = '{CONTEXTS, 16, 15, 31};
         int boundary;
         void'(add_context(0, 1, 15000, slot_list, "CBR on slot 1"));
         apb_write('h100, 32'h80);
         apb_write('h300, 1);
+
+        // Four slots go to context numbers that the block does not have, so
+        // they carry no client bytes and context 0 must deliver its own
+        // stream unchanged. Context 16 differs from context 0 in bit 4 only.
+        foreach (absent_slots[k]) begin
+          check(absent_contexts[k] >= CONTEXTS, $sformatf("context %0d is present", absent_contexts[k]));
+          otu.add_absent(absent_contexts[k], '{absent_slots[k]});
+          apb_write('h100 + 4 * (absent_slots[k] - 1), 32'h80 | absent_contexts[k]);
+        end
         wait_frame(resumed + 3);
         apb_write('h008, 1);
         boundary = boundary_after(current_frame());

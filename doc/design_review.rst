@@ -272,7 +272,7 @@ flow run that covers it. Runs are the testbench's ``+test=`` names.
      - moderate
      - FAx1 is barred in synthesis and in every layout stage, and the port
        timing check compares each edge apart.
-     - ``make port-timing`` on layout run 36: within 0.81 ps on every port
+     - ``make port-timing`` on layout run 44: within 1.16 ps on every port
        and edge
 
 Ten-context derivative
@@ -310,9 +310,9 @@ cases worked through at K = 10 and, where they apply, at K = 8.
      - serious
      - The derivative's bump offset centres the rows, and its grid is shown
        under 3% and within 30% of the M6 and M7 tracks at placement.
-     - layout run 42 of ``dfr10``: own drop check 2.30% on VDD and 2.81% on
-       VSS on the sign-off's workload power, grid 28.4% of M6 and 27.2% of
-       M7
+     - layout run 45 of ``dfr10``: own drop check 2.76% on VDD and 2.73% on
+       VSS on the sign-off's workload power, grid 29.6% of M6 and 28.0% of
+       M7 counted with the wide-strap spacing
    * - DV3
      - With ten ODU2 on slots 8n - 7 to 8n, contexts 8 and 9 sit in slots
        65 to 80, whose granules hold four words, so their rings hold 32

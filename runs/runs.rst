@@ -41,6 +41,8 @@ Run   Stage reached                RTL      WNS ps  TNS ps   Hold ps Overflow  D
 43    placement, grid trials       32c1f70  n/a     n/a      n/a     n/a       n/a    n/a       r13_gfp_resume_and_grid_share
 44    GDS, after ECO               a716c21  +42.5   0        +8.9    6         0      18,779    r13_gfp_resume_and_grid_share
 45    GDS, after ECO, dfr10        a716c21  +47.0   0        +6.4    0         0      20,817    r13_gfp_resume_and_grid_share
+46    GDS, after ECO               32c1f70  +56.6   0        +6.7    1         0      18,341    r14_survivors_and_clock_insertion
+47    GDS, after ECO               32c1f70  +57.8   0        +5.5    1         0      18,380    r14_survivors_and_clock_insertion
 ===== ============================ ======== ======= ======== ======= ========= ====== ========= ====================================
 
 Runs 5, 6, 8, 10, 15, 16, 18 to 24 and 28b changed one setting each and are
@@ -60,7 +62,10 @@ the placed block of each level with each grid tried for its share of M6 and
 M7 counted with the wide-strap spacing. Run 44 is ``dfr`` and run 45 ``dfr10``
 on the RTL with the GFP resume, each with its new grid; run 44's overflow of 6
 is on adjusted capacity (7 edges, each with a free track), and both areas are
-final.
+final. Run 46 is run 36 built again from the files of commit 6667b4e, and run
+47 the files of commit fb8961e (release 1.3's RTL with the grid of run 44),
+both to find where the clock tree's insertion grew; their overflow is that of
+the last pass of global routing and their areas are final.
 
 Releases
 --------

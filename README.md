@@ -80,20 +80,19 @@ in the same `make signoff`.
 - No proof shows that the GFP resume covers every arrangement of up to four
   core headers in a word; the directed cases of run `gfp_hunt` and the random
   GFP runs pass.
-- Mutant draws 12, 21 and 107 survive at `dfr` (CI on commit 4f37862): 12
-  differs only beyond the stated skew, 21 and 107 change only bytes that the
-  interface leaves undefined. Draw 108 is proved equivalent at the deskew
-  read's ports (`make mutant-proof`). At `dfr10` the sign-off's draw on layout
-  run 45 leaves six survivors (27 of 30, 17 of 20), with no better test or
-  proof on main: 5 (lane framer 5 never frames at offset 4) and 105 (lane framer 16
-  loses frame one miss early) are gaps of the lane runs; 12 (context 6's read
-  position held in reset) and 98 (tributary 4's wrapped bytes to another ring
-  entry) are gaps of the context runs; 29 and 106 (byte enables beyond the fill end, which
-  later bytes overwrite) read as equivalent, which no proof has shown. The
-  tests and unit proofs written for them earlier were never merged and are
-  not in this repository.
-- The testbench's runs took 46 s in all in the sign-off's bench at `dfr10`
-  (CI on commit 4f37862), over the 40 s that keeps gatesim and mutants quick.
+- Mutant draws 12, 21, 107 and 108 survive the sign-off's check at `dfr` (28
+  of 30, 18 of 20): 12 differs only beyond the stated skew, 21 and 107 change
+  only bytes that the interface leaves undefined, and 108 is proved to change
+  no output of the deskew read (`make mutant-proof`). At `dfr10` draws 12 and 106 survive (29 of 30, 19 of 20):
+  106 (an extra byte enable beyond the fill end) is proved to change no output
+  of the accumulator as the elastic-buffer write sees it (`make
+  mutant-proof`), and 12 (context 6's stored read offset without the core
+  reset) shows at no port by reading, but its unit proof ended undecided
+  after 1,800 s, so it has neither a test nor a proof (runs record r14).
+- The testbench's runs took 81 s in all in the sign-off's bench at `dfr10`
+  (files of e11c437, with other runs sharing the machine), over the 40 s that
+  keeps gatesim and mutants quick. They took 46 s in CI on commit 4f37862,
+  and run `lanes` has since grown by 19% of simulated time.
 - The skew limit is derived for even valid patterns on the lanes; uneven
   patterns are not simulated at the limit.
 - Verilator 5.046 loses entries of a queue in an array of queues whose size is
@@ -105,9 +104,11 @@ in the same `make signoff`.
   pattern and the top differ).
 - At `dfr` global routing leaves an overflow of 6 on adjusted capacity (7
   edges, each with a free track); detailed routing ends with no violation.
-- The clock tree's insertion at `dfr` grew by about 45 ps against layout run
-  36 (the views' `clk` arrivals are 298.2 to 347.4 ps at SS); the cause was
-  not traced.
+- The clock tree's insertion at `dfr` is about 40 ps longer than at release
+  1.3 (mean 322.8 ps at SS on run 44 against 284.7 ps on run 36 built again).
+  The tree builder made it so when the GFP resume added 140 registers (a
+  weaker root buffer and one more level); timing closes and the views carry
+  it, so the tree stands as built (runs record r14).
 
 ## Ten-context level
 
@@ -122,7 +123,9 @@ for `dfr`. Its outline is frozen (die 232.627 x 155.812 um).
 
 Figures of the whole sign-off of `dfr10` on layout run 45 (files of commit
 4f37862, figures in `runs/signoff.csv`, rows `dfr10`) and of its own checks on
-the same build:
+the same build. The bench, coverage, mutant and gate-level figures come from
+the sign-off's `--only` runs of those checks with the testbench of commit
+e11c437 on the same layout:
 
 | Figure (dfr10) | Result | Source |
 |---|---|---|
@@ -136,6 +139,9 @@ the same build:
 | Equivalence | final netlist against the RTL: equivalent (exit 0) | `make -f dfr10.mk equiv-final` |
 | Hand-off views | 7 of 7 rebuilt byte for byte; ports within 1.07 ps of flat timing on every edge | `make -f dfr10.mk port-timing`, `views-check` |
 | Clock latency | port registers within 11.1 ps (SS) of the mean | `scripts/clock_latency.tcl` |
+| Coverage | 99.45% of lines, 98.83% of branches | sign-off `coverage` |
+| Mutants | 29 of 30, 19 of 20 (survivors 12 and 106, open items above) | sign-off `mutants` |
+| Gate-level simulation | 24 of 24 items on both netlists | sign-off `gatesim` |
 | Random slot tables | 200 of 200 with up to ten contexts, on RTL 32c1f70 | `make eb-tables BENCH_DESIGN=designs/dfr10.json`, on a local wrapper (commit 6120383) |
 
 <img src="doc/layout_dfr10.png" alt="Layout run 45 of dfr10" width="480">
@@ -160,12 +166,12 @@ project's sign-off.
 | `make bench10` | every testbench run of `dfr10` (`BENCH_VERILATE=verilator` builds it with plain Verilator) |
 | `make -f dfr10.mk signoff` | for `dfr10`: every stage, its views, its whole sign-off and its own checks with their bad inputs; `final`, `views`, `final-checks` and `final-checks-bad` as for `dfr` |
 | `make queue-check-bad` | the testbench's time-zero check of arrays of queues, on helpers that call the methods on the element |
-| `make mutant-proof` | the equivalence proof of mutant draw 108 at the ports |
+| `make mutant-proof` | the proofs that two mutants (the deskew read's position on a drop, the accumulator's extra byte enable) change no output of their unit; `make mutant-proof-bad` must find a counterexample for a third |
 
 `build/` holds every result and is never committed. A clean clone of commit
-4f37862 ran `.ci/run` (empty HOME, no standard input) in 11.9 minutes, exit 0,
-on eleven cores while a whole sign-off of `dfr` and the layout of `dfr10` used
-others.
+e11c437 ran `.ci/run` (empty HOME, no standard input) in 11.8 minutes, exit 0,
+with seven cores for the source checks and eight for the layout, while a
+whole sign-off of `dfr` ran beside it.
 
 ## Documents
 

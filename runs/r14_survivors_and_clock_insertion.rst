@@ -151,6 +151,19 @@ Static drop in the sign-off
 equal to the figures in ``signoff/pending``. Its ``tool:`` rows stay, and
 ``make ir-drop`` at 2.0 mW a register file stands in.
 
+Sign-off with the new testbench
+-------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` of ``dfr`` with the files of commit
+e11c437 on layout run 44 ended SIGNOFF OPEN, with 28 checks passed and only
+``ir`` open under its ``tool:`` reason; setup +39.9 ps and hold +8.4 ps,
+mutants 28 of 30 and 18 of 20, gatesim 24 of 24, and every figure equal to
+``runs/signoff.csv``. Its own checks passed and failed on their bad inputs in
+the same command. At ``dfr10`` the sign-off's design, bench, coverage,
+mutant and gate-level checks passed with the same testbench on run 45
+(``--only`` runs). A clean clone of e11c437 ran ``.ci/run`` with exit 0 in
+705 s.
+
 What this record does not show
 -------------------------------
 
@@ -159,6 +172,7 @@ What this record does not show
 - Run ``lanes`` hunts each framer at two of its eight bit offsets (40 of 160
   pairs of position and offset), so a fault at another pair could survive.
 - The whole-word check of ``two_rounds`` covers context 4 only.
+- The whole sign-off of ``dfr10`` was not run again on the new testbench.
 - Draw 12 at ``dfr10`` has neither a test nor a proof. The proof would
   likely need the relation between a held position and equal offsets proved
   first as a lemma.

@@ -20,27 +20,30 @@ facing their logic, and the placed cells coloured by unit.
 
 **Neither level is signed off.**
 
-- Both levels have new layouts on the RTL whose GFP hunt resumes in the same
+- Both levels have layouts on the RTL whose GFP hunt resumes in the same
   word after a failed core header (commit a716c21), each with a grid under
   30% of the M6 and M7 tracks counted with the spacing beside a wide strap:
   layout run 44 of `dfr` and run 45 of `dfr10`. Both were rebuilt from an
-  empty build folder with the files of commit 4f37862, with the same final
+  empty build folder with the files of commit 8f796b9, with the same final
   slack, and each rebuilt its seven committed views byte for byte.
 - `dfr` (eight contexts, CONTEXTS = 8, the allowed value nearest the planned
-  cell count): one `make signoff SIGNOFF_FLAGS=--record` from an empty build
-  folder with the files of commit 4f37862 rebuilt layout run 44 and ended
-  SIGNOFF OPEN, with 28 checks passed and only the two `ir` items open under
-  their `tool:` reason (7.04% and 6.68% at 7.4 mW a register file).
+  cell count): one `make signoff SIGNOFF_FLAGS=--record` with the files of
+  commit e11c437 (the testbench with the new lane and context checks) on
+  layout run 44 ended SIGNOFF OPEN, with 28 checks passed and only the two
+  `ir` items open under their `tool:` reason (7.04% and 6.68% at 7.4 mW a
+  register file). Its figures equal those in `runs/signoff.csv`.
 - `dfr10` (ten contexts, section below): one `make -f dfr10.mk signoff
-  SIGNOFF_FLAGS=--record` on layout run 45 (files of commit 4f37862, built
-  from an empty build folder) ended SIGNOFF OPEN, with 28 checks passed and
-  only its two `ir` items open under the same `tool:` reason (7.47% and
-  6.58% at 7.4 mW a register file).
+  SIGNOFF_FLAGS=--record` on layout run 45 (files of commit 4f37862) ended
+  SIGNOFF OPEN, with 28 checks passed and only its two `ir` items open under
+  the same `tool:` reason (7.47% and 6.58% at 7.4 mW a register file). The
+  sign-off's design, bench, coverage, mutant and gate-level checks passed
+  again with the testbench of commit e11c437; its whole sign-off was not run
+  again.
 
 ## Targets and results
 
 Figures are of the whole sign-off of layout run 44 (RTL a716c21, files of
-commit 4f37862, figures in `runs/signoff.csv`) and of the project's own checks
+commit e11c437, figures in `runs/signoff.csv`) and of the project's own checks
 in the same `make signoff`.
 
 | Target | Specification | Result | Source |
